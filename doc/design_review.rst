@@ -1,0 +1,175 @@
+==========================
+Monarch-IMD design review
+==========================
+
+1. Findings
+===========
+
+The implementation plan was reviewed before design work by readers who had no
+part in it, with only the requirements and the plan in hand. Each finding below
+was shown with a concrete failing case. R1 to R14 come from the first review,
+and S1 to S5 from a second reading of the plan against the requirements. The
+fix column gives what the specification now says, and the last column names the
+test or run that covers it (bench runs are named by their plusargs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Jobs of superblock n+1 reach the lanes before their tiles, or the DMA
+       overwrites rows that a later job of superblock n still reads.
+     - Serious
+     - Framed windows. Tile command 2 marks a window complete, job headers
+       carry first-of-window and last-of-window flags, beats are taken only
+       while no window is held, and the window is released after the record
+       of its last job.
+     - Bench run ``test=windows``
+   * - R2
+     - At 2 lanes an all-8x8 superblock with every candidate takes 44,800
+       cycles, over the 35,948 that 4K30 leaves each instance, although the
+       lane-normalized goals pass.
+     - Serious
+     - ``LANES`` is 4 or 8, and a goal holds ``bench_superblock_cycles`` to
+       35,948.
+     - ``FIGURE superblock_cycles`` of ``test=workload``
+   * - R3
+     - In the 54 % outline only one upright SRAM fits in height, and the read
+       and write wires of four banks need about 1,068 M6 tracks over 84 um,
+       against about 850.
+     - Serious
+     - Two-row bank wall at the west edge, every bank mirrored with its pins
+       east, shared write buses. Utilization at start drops to about 40 %, a
+       listed miss against 54 %.
+     - Floorplan trial to global route, both outlines (run records)
+   * - R4
+     - ``scan_en`` held constant in both modes fails the constrained check, and
+       ICG cells with the test enable held at 1 leave gated registers untimed
+       in shift.
+     - Serious
+     - ``shift`` holds only ``scan_mode``. ``scan_en`` is timed on the shift
+       clock and drives every clock gate's test enable.
+     - ``signoff run --early`` in both modes (CI)
+   * - R5
+     - A reset that falls with ``job_valid`` high lets one word transfer into
+       logic that is clearing, and after a core reset in mid-job a candidate
+       word is parsed as a header.
+     - Serious
+     - Every job word carries a header flag, and after a core reset the job
+       port discards words until a first-of-window header. With S3 the
+       handshake outputs clear one edge before the logic behind them.
+     - Bench run ``test=core_reset``
+   * - R6
+     - After a core reset alone, beats lost in the write pipeline leave stale
+       rows that the next job reads, and an asynchronous assertion reaches
+       registers on different edges.
+     - Serious
+     - A core reset clears the window state, so jobs wait for a reload, and
+       all logic resets on one timed edge (S3).
+     - Bench run ``test=core_reset``, four-state Icarus run
+   * - R7
+     - A registered ``dec_ready`` sends a record twice, and AXI B and R
+       responses repeat in the same way.
+     - Serious
+     - ``dec_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the output
+       registers' load enables directly.
+     - Bench runs with random back-pressure, counting records and responses
+   * - R8
+     - A stage filled to 780 ps misses by about 87 ps once scan clock-to-output,
+       setup, clock variation and the 5 % derate are counted.
+     - Serious
+     - Stages are cut for about 700 ps of logic.
+     - Placed timing at SS (run records)
+   * - R9
+     - A full-pixel candidate after a sub-pixel one reaches the residual stage
+       early and mixes with its rows.
+     - Moderate
+     - Full-pixel candidates run both passes with identity taps, so every
+       evaluation has the same latency.
+     - Bench run ``test=alternate``
+   * - R10
+     - One radix-2 quotient needs 36 cycles for DC and AC, over the 16-cycle
+       interval and the 32-cycle latency.
+     - Moderate
+     - Two radix-4 quotient units, and a latency budget by stage within 32
+       cycles.
+     - RTL assertion on the model unit's latency, ``test=workload``
+   * - R11
+     - About 300 ps of insertion on ``clk`` against 100 ps on ``cfg_clk`` makes
+       every register-bank bit into the core need 200 ps of hold delay.
+     - Moderate
+     - The ``cfg_clk`` tree is built to the ``clk`` insertion, and the SDC
+       carries the allowed pin skew as inter-clock uncertainty.
+     - Clock tree report and FF hold in the full sign-off run
+   * - R12
+     - A lane enable that powers up at 0 closes its gate, so the lane
+       registers never see their synchronous reset.
+     - Moderate
+     - Clock gates are held open during reset.
+     - Four-state Icarus run
+   * - R13
+     - A config reset alone clears a pending BVALID or RVALID and the master
+       waits forever.
+     - Moderate
+     - ``cfg_rst_n`` is the AXI4-Lite ARESETn, so the master is reset with it.
+     - Bench run ``test=cfg_reset``
+   * - R14
+     - The locked cell count is twice the planned 50,000.
+     - Moderate
+     - No change. Synthesis settings alone move the count by half, and the
+       count at first synthesis sets ``LANES`` and is reported against 50,000.
+     - First synthesis (run records)
+   * - S1
+     - Window N is held and its last job's record is still in the model unit or
+       stalled by ``dec_ready``. The first job of window N+1 sees "a window is
+       held" and reads window N while the DMA is about to overwrite it.
+     - Serious
+     - A first-of-window job starts only on a held window that no job has used
+       and whose number matches its own. After the last job of a window
+       starts, no job starts until the release and a later window-complete.
+     - Bench run ``test=windows`` (job of N+1 queued while the record of N
+       waits on ``dec_ready``)
+   * - S2
+     - After a core reset alone the job stream and the window stream can stay
+       one superblock apart for good, with no error reported.
+     - Serious
+     - Window-start command 1 carries a window number, as do first-of-window
+       headers. After a reset, beats are discarded until a start and words
+       until a first-of-window header. A held window older than the waiting
+       job is dropped, and jobs of an older window are discarded through
+       their last job.
+     - Bench run ``test=core_reset``, model tests of both mismatch directions
+   * - S3
+     - An asynchronous clear drops ``tile_ready`` inside the DMA's setup window,
+       and the flop that makes the internal reset samples the same fall and
+       can go metastable. Nothing times ``rst_n``.
+     - Serious
+     - Assertion and release are both synchronized through two flops. The
+       handshake outputs clear synchronously from the second stage, and the
+       logic resets from a third flop one cycle later. No register has an
+       asynchronous clear. The reset ports are bounded as asynchronous inputs
+       in the SDC.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset`` (cycle of the
+       ready fall checked), crossings check of the sign-off run
+   * - S4
+     - The DMA sends window-complete and the next window's first beat on
+       consecutive edges. The second beat is taken before ``tile_ready`` can
+       fall and would overwrite the held window.
+     - Serious
+     - A two-entry input buffer keeps beats behind the complete command,
+       unwritten and in order, until the window is released.
+     - Bench run ``test=windows`` (DMA without pauses)
+   * - S5
+     - Whether a full-pixel candidate at the window edge is evaluated was left
+       open, because the identity kernel's zero taps reach three columns
+       outside the window.
+     - Moderate
+     - The window check is per axis. Without a fraction only the block's own
+       pixels must lie inside, and with one also three before and four after.
+       Zero-weight reads outside the window are ignored.
+     - Model tests of the rule at its edges, bench run ``test=edges``
