@@ -17,7 +17,6 @@
     "rtl/var_accum.sv",
     "rtl/block_stats.sv",
     "rtl/quotient_radix4.sv",
-    "rtl/rd_scale.sv",
     "rtl/model_unit.sv",
     "rtl/job_queue.sv",
     "rtl/eval_sequencer.sv",

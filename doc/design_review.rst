@@ -29,7 +29,7 @@ test or run that covers it (bench runs are named by their plusargs).
        carry first-of-window and last-of-window flags, beats are taken only
        while no window is held, and the window is released after the record
        of its last job.
-     - Bench run ``test=windows``
+     - Bench run ``test=framing``
    * - R2
      - At 2 lanes an all-8x8 superblock with every candidate takes 44,800
        cycles, over the 35,948 that 4K30 leaves each instance, although the
@@ -132,7 +132,7 @@ test or run that covers it (bench runs are named by their plusargs).
      - A first-of-window job starts only on a held window that no job has used
        and whose number matches its own. After the last job of a window
        starts, no job starts until the release and a later window-complete.
-     - Bench run ``test=windows`` (job of N+1 queued while the record of N
+     - Bench run ``test=framing`` (job of N+1 queued while the record of N
        waits on ``dec_ready``)
    * - S2
      - After a core reset alone the job stream and the window stream can stay
@@ -163,7 +163,7 @@ test or run that covers it (bench runs are named by their plusargs).
      - Serious
      - A two-entry input buffer keeps beats behind the complete command,
        unwritten and in order, until the window is released.
-     - Bench run ``test=windows`` (DMA without pauses)
+     - Bench run ``test=framing`` (DMA without pauses)
    * - S5
      - Whether a full-pixel candidate at the window edge is evaluated was left
        open, because the identity kernel's zero taps reach three columns
@@ -172,4 +172,4 @@ test or run that covers it (bench runs are named by their plusargs).
      - The window check is per axis. Without a fraction only the block's own
        pixels must lie inside, and with one also three before and four after.
        Zero-weight reads outside the window are ignored.
-     - Model tests of the rule at its edges, bench run ``test=edges``
+     - Model tests of the rule at its edges, bench run ``test=candidates``

@@ -51,10 +51,12 @@ module block_stats
   logic [2:0]         slot_s1;
   logic               complete16_s1;
   logic               complete32_s1;
-  logic [1:0]         row16_s1;
-  logic               row32_s1;
   logic signed [14:0] sum8_s1;
   logic [21:0]        sse8_s1;
+  logic signed [16:0] sum16_s1;
+  logic [23:0]        sse16_s1;
+  logic signed [18:0] sum32_s1;
+  logic [25:0]        sse32_s1;
 
   logic [3:0]         size_s1;
   logic [21:0]        dc_thr_s1;
@@ -67,6 +69,10 @@ module block_stats
   logic [23:0]        part16_sse [0:3];
   logic signed [18:0] part32_sum [0:1];
   logic [25:0]        part32_sse [0:1];
+  logic signed [16:0] next16_sum;
+  logic [23:0]        next16_sse;
+  logic signed [18:0] next32_sum;
+  logic [25:0]        next32_sse;
   logic signed [20:0] total_sum;
   logic [27:0]        total_sse;
 
@@ -84,8 +90,6 @@ module block_stats
     slot_s1       <= in_slot;
     complete16_s1 <= in_row8[0] && in_col8[0];
     complete32_s1 <= (in_row8[1:0] == 2'd3) && (in_col8[1:0] == 2'd3);
-    row16_s1      <= in_row8[2:1];
-    row32_s1      <= in_row8[2];
     sum8_s1       <= in_sum;
     sse8_s1       <= in_sse;
 
@@ -99,27 +103,39 @@ module block_stats
   end
 
   // Partial and block sums
+  // The updated partial is also registered on its own, so that the squares
+  // start from a flop and not from the partial select.
+  assign next16_sum = (start16 ? 17'sd0 : part16_sum[in_row8[2:1]]) + 17'(in_sum);
+  assign next16_sse = (start16 ? 24'd0  : part16_sse[in_row8[2:1]]) + 24'(in_sse);
+  assign next32_sum = (start32 ? 19'sd0 : part32_sum[in_row8[2]])   + 19'(in_sum);
+  assign next32_sse = (start32 ? 26'd0  : part32_sse[in_row8[2]])   + 26'(in_sse);
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      part16_sum[in_row8[2:1]] <= (start16 ? 17'sd0 : part16_sum[in_row8[2:1]]) + 17'(in_sum);
-      part16_sse[in_row8[2:1]] <= (start16 ? 24'd0  : part16_sse[in_row8[2:1]]) + 24'(in_sse);
-      part32_sum[in_row8[2]]   <= (start32 ? 19'sd0 : part32_sum[in_row8[2]])   + 19'(in_sum);
-      part32_sse[in_row8[2]]   <= (start32 ? 26'd0  : part32_sse[in_row8[2]])   + 26'(in_sse);
-      total_sum                <= (first   ? 21'sd0 : total_sum)                + 21'(in_sum);
-      total_sse                <= (first   ? 28'd0  : total_sse)                + 28'(in_sse);
+      part16_sum[in_row8[2:1]] <= next16_sum;
+      part16_sse[in_row8[2:1]] <= next16_sse;
+      part32_sum[in_row8[2]]   <= next32_sum;
+      part32_sse[in_row8[2]]   <= next32_sse;
+      total_sum                <= (first ? 21'sd0 : total_sum) + 21'(in_sum);
+      total_sse                <= (first ? 28'd0  : total_sse) + 28'(in_sse);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum16_s1 <= next16_sum;
+    sse16_s1 <= next16_sse;
+    sum32_s1 <= next32_sum;
+    sse32_s1 <= next32_sse;
   end
 
   // --------------------------------------------------------------------------
   // Stages 2 and 3: squares of the sums
   // --------------------------------------------------------------------------
 
-  // Level t is the 8x8, 16x16 or 32x32 transform block (t = 0..2) or the
-  // whole block (t = 3), and its sum is 15 + 2t bits wide. Each sum is split
-  // in two halves and squared as {hi*hi, lo*lo} + 2*hi*lo, one product stage
-  // and one add stage. The register keeps the square shifted right by the
-  // transform block's log2 pixel count (6 for the whole block), which is
-  // exactly e_dc for t < 3.
+  // Level t is the 8x8, 16x16 or 32x32 transform block, or the whole block at
+  // t = 3. Each sum is squared in halves as {hi*hi, lo*lo} + 2*hi*lo over two
+  // stages, and the square is kept shifted right by 6 + 2t (by 6 for the whole
+  // block), which makes it e_dc directly.
   for (genvar t = 0; t < 4; t++) begin : g_level
 
     localparam int SUM_W   = 15 + 2 * t;
@@ -142,9 +158,9 @@ module block_stats
     if (t == 0) begin : g_source
       assign sum = sum8_s1;
     end else if (t == 1) begin : g_source
-      assign sum = part16_sum[row16_s1];
+      assign sum = sum16_s1;
     end else if (t == 2) begin : g_source
-      assign sum = part32_sum[row32_s1];
+      assign sum = sum32_s1;
     end else begin : g_source
       assign sum = total_sum;
     end
@@ -168,8 +184,8 @@ module block_stats
   // Stage 2: thresholds and block shape
   // --------------------------------------------------------------------------
 
-  // var_t < ac_thr is tested as sse_t - ac_thr < e_dc_t, so that stage 3
-  // holds a single compare and no subtract.
+  // var_t < ac_thr is tested as sse_t - ac_thr < e_dc_t to keep the subtract
+  // out of the cycle that compares.
   logic               valid_s2;
   logic               first_s2;
   logic               last_s2;
@@ -201,9 +217,9 @@ module block_stats
     slot_s2        <= slot_s1;
     complete16_s2  <= complete16_s1;
     complete32_s2  <= complete32_s1;
-    margin8_s2     <= $signed({1'b0, sse8_s1})                - $signed({1'b0, ac_thr_s1});
-    margin16_s2    <= $signed({1'b0, part16_sse[row16_s1]})   - $signed({1'b0, 24'(ac_thr_s1)});
-    margin32_s2    <= $signed({1'b0, part32_sse[row32_s1]})   - $signed({1'b0, 26'(ac_thr_s1)});
+    margin8_s2     <= $signed({1'b0, sse8_s1})  - $signed({1'b0, ac_thr_s1});
+    margin16_s2    <= $signed({1'b0, sse16_s1}) - $signed({1'b0, 24'(ac_thr_s1)});
+    margin32_s2    <= $signed({1'b0, sse32_s1}) - $signed({1'b0, 26'(ac_thr_s1)});
     sse_s2         <= total_sse;
     block_shift_s2 <= 3'(width8_log2(size_s1)) + 3'(height8_log2(size_s1));
     max_tx_s2      <= max_tx(size_s1);
@@ -214,7 +230,7 @@ module block_stats
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: carry to the squares
+  // Stage 3: align with the squares
   // --------------------------------------------------------------------------
 
   logic               valid_s3;

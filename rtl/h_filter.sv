@@ -36,6 +36,23 @@ module h_filter
     end
   endfunction
 
+  // Full adder across three vectors, carry word first
+  function automatic logic [33:0] compress(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    compress = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Tap ranges over every kernel and phase set the product widths. Taps 0
+  // and 7 lie in -4..0, taps 1 and 6 in -4..11, taps 2 and 5 in -24..29, and
+  // taps 3 and 4 in 0..125 apart from the 128 of the phase-0 identity.
+  function automatic int tap_width(input int j);
+    case (j)
+      0, 7:    tap_width = 3;
+      1, 6:    tap_width = 5;
+      2, 5:    tap_width = 6;
+      default: tap_width = 8;
+    endcase
+  endfunction
+
   // --------------------------------------------------------------------------
   // Row control, two stages
   // --------------------------------------------------------------------------
@@ -73,6 +90,7 @@ module h_filter
   // --------------------------------------------------------------------------
 
   logic [71:0] taps;
+  logic        identity;
 
   kernel_table u_taps (
     .kernel (in_kernel),
@@ -80,31 +98,70 @@ module h_filter
     .taps   (taps)
   );
 
+  assign identity = (in_phase == 3'd0);
+
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
 
-    // Taps lie in -24..128, so every pixel product fits 16 bits.
-    logic signed [15:0] product [0:7];
+    logic [7:0][16:0]   terms;
+    logic [16:0]        sum1a;
+    logic [16:0]        carry1a;
+    logic [16:0]        sum1b;
+    logic [16:0]        carry1b;
+    logic [16:0]        sum1c;
+    logic [16:0]        carry1c;
+    logic [16:0]        sum2a;
+    logic [16:0]        carry2a;
+    logic [16:0]        sum2b;
+    logic [16:0]        carry2b;
+    logic [16:0]        sum3;
+    logic [16:0]        carry3;
+    logic [16:0]        sum4;
+    logic [16:0]        carry4;
     logic signed [16:0] total;
     logic [7:0]         result;
 
     // Products, cycle 4
-    always_ff @(posedge clk) begin
-      for (int j = 0; j < 8; j++) begin
-        product[j] <= 16'($signed({1'b0, in_pixels[8*(i+j) +: 8]}) * $signed(taps[9*j +: 9]));
+    for (genvar j = 0; j < 8; j++) begin : g_tap
+
+      localparam int TAP_W     = tap_width(j);
+      localparam int PRODUCT_W = TAP_W + 8;
+
+      logic [7:0]                  pixel;
+      logic signed [TAP_W-1:0]     tap;
+      logic signed [PRODUCT_W-1:0] product;
+
+      assign pixel = in_pixels[8*(i+j) +: 8];
+      assign tap   = TAP_W'($signed(taps[9*j +: 9]));
+
+      // The identity weight 128 does not fit the centre tap width and is taken as a shift.
+      if (j == 3) begin : g_centre
+        always_ff @(posedge clk) begin
+          product <= identity ? $signed({1'b0, pixel, 7'd0}) : PRODUCT_W'($signed({1'b0, pixel}) * tap);
+        end
+      end else begin : g_outer
+        always_ff @(posedge clk) begin
+          product <= PRODUCT_W'($signed({1'b0, pixel}) * tap);
+        end
       end
+
+      assign terms[j] = 17'(product);
+
     end
 
     // Sum, round and clip, cycle 5
-    always_comb begin
-      total = 17'sd64;
-      for (int j = 0; j < 8; j++) begin
-        total = total + 17'(product[j]);
-      end
-    end
+    // The nine terms are reduced in carry-save form ahead of one carry-propagate add.
+    assign {carry1a, sum1a} = compress(terms[0], terms[1], terms[2]);
+    assign {carry1b, sum1b} = compress(terms[3], terms[4], terms[5]);
+    assign {carry1c, sum1c} = compress(terms[6], terms[7], 17'd64);
+    assign {carry2a, sum2a} = compress(sum1a, carry1a, sum1b);
+    assign {carry2b, sum2b} = compress(carry1b, sum1c, carry1c);
+    assign {carry3, sum3}   = compress(sum2a, carry2a, sum2b);
+    assign {carry4, sum4}   = compress(sum3, carry3, carry2b);
+    assign total            = $signed(sum4 + carry4);
 
     always_ff @(posedge clk) begin
       result <= clip_pixel(total >>> 7);

@@ -7,6 +7,7 @@ module quotient_radix4 (
   input  logic        rst_core_n,
   input  logic        load,
   input  logic [38:0] numerator,
+  // Held by the parent from load to the last step
   input  logic [27:0] divisor,
   output logic [17:0] quotient
 );
@@ -14,7 +15,6 @@ module quotient_radix4 (
   localparam int STEPS = 9;
 
   logic [3:0]  steps_left;
-  logic [27:0] divisor_x1;
   logic [29:0] divisor_x3;
   logic [27:0] remainder;
   logic [17:0] work;
@@ -38,7 +38,7 @@ module quotient_radix4 (
   // Trial subtractions
   // --------------------------------------------------------------------------
 
-  // Only the borrow and the low 28 bits of each difference are used
+  // Borrow and low 28 bits used
   logic [29:0] trial;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [30:0] minus_x1;
@@ -49,8 +49,8 @@ module quotient_radix4 (
   logic [27:0] remainder_next;
 
   assign trial    = {remainder, work[17:16]};
-  assign minus_x1 = {1'b0, trial} - {3'b0, divisor_x1};
-  assign minus_x2 = {1'b0, trial} - {2'b0, divisor_x1, 1'b0};
+  assign minus_x1 = {1'b0, trial} - {3'b0, divisor};
+  assign minus_x2 = {1'b0, trial} - {2'b0, divisor, 1'b0};
   assign minus_x3 = {1'b0, trial} - {1'b0, divisor_x3};
 
   // Digit select, largest multiple that fits
@@ -71,7 +71,6 @@ module quotient_radix4 (
   // The low numerator bits shift out of work as the quotient digits shift in.
   always_ff @(posedge clk) begin
     if (load) begin
-      divisor_x1 <= divisor;
       divisor_x3 <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
       remainder  <= {7'd0, numerator[38:18]};
       work       <= numerator[17:0];
@@ -81,11 +80,12 @@ module quotient_radix4 (
     end
   end
 
-  // Saturation is judged on the loaded remainder, in parallel with the first step.
-  // A quotient of 2^18 or more leaves the digits meaningless, so the flag overrides them.
+  // Saturation is judged on the loaded remainder, in parallel with the first
+  // step. A quotient of 2^18 or more leaves the digits meaningless, and the
+  // flag then overrides them.
   always_ff @(posedge clk) begin
     if (steps_left == 4'(STEPS)) begin
-      saturate <= remainder >= divisor_x1;
+      saturate <= remainder >= divisor;
     end
   end
 

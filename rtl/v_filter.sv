@@ -32,6 +32,23 @@ module v_filter
     end
   endfunction
 
+  // Full adder across three vectors, carry word first
+  function automatic logic [33:0] compress(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    compress = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Tap ranges over every kernel and phase set the product widths. Taps 0
+  // and 7 lie in -4..0, taps 1 and 6 in -4..11, taps 2 and 5 in -24..29, and
+  // taps 3 and 4 in 0..125 apart from the 128 of the phase-0 identity.
+  function automatic int tap_width(input int j);
+    case (j)
+      0, 7:    tap_width = 3;
+      1, 6:    tap_width = 5;
+      2, 5:    tap_width = 6;
+      default: tap_width = 8;
+    endcase
+  endfunction
+
   // --------------------------------------------------------------------------
   // Row control, two stages
   // --------------------------------------------------------------------------
@@ -58,19 +75,20 @@ module v_filter
   // Taps, shared by every lane
   // --------------------------------------------------------------------------
 
-  // Full pixel puts the whole weight on the newest row (tap 7), not the centre tap.
-  localparam logic [71:0] NEWEST_ROW = {9'sd128, 63'd0};
-
-  logic [71:0] table_taps;
+  // Full pixel is run as the phase-0 identity with the newest row moved into
+  // the centre column, which gives the same result as weight 128 on tap 7.
+  logic [2:0]  phase;
+  logic        identity;
   logic [71:0] taps;
+
+  assign phase    = in_fullpel_y ? 3'd0 : in_phase_y;
+  assign identity = (phase == 3'd0);
 
   kernel_table u_taps (
     .kernel (in_kernel),
-    .phase  (in_phase_y),
-    .taps   (table_taps)
+    .phase  (phase),
+    .taps   (taps)
   );
-
-  assign taps = in_fullpel_y ? NEWEST_ROW : table_taps;
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -81,16 +99,30 @@ module v_filter
     logic [7:0]         pixel;
     logic [7:0]         history [0:6];
     logic [7:0]         column  [0:7];
-    logic signed [15:0] product [0:7];
+    logic [7:0][16:0]   terms;
+    logic [16:0]        sum1a;
+    logic [16:0]        carry1a;
+    logic [16:0]        sum1b;
+    logic [16:0]        carry1b;
+    logic [16:0]        sum1c;
+    logic [16:0]        carry1c;
+    logic [16:0]        sum2a;
+    logic [16:0]        carry2a;
+    logic [16:0]        sum2b;
+    logic [16:0]        carry2b;
+    logic [16:0]        sum3;
+    logic [16:0]        carry3;
+    logic [16:0]        sum4;
+    logic [16:0]        carry4;
     logic signed [16:0] total;
     logic [7:0]         result;
 
     assign pixel = in_pixels[8*i +: 8];
 
     // History, oldest row first
-    // The rows are reset although they hold only data. A full-pixel eval
-    // multiplies them by zero taps, and an unknown row would still turn the
-    // sum unknown in a four-state simulation.
+    // The rows are reset although they hold only data, because a full-pixel
+    // eval weights them by zero and an unknown row would still spoil the sum
+    // in a four-state simulation.
     always_ff @(posedge clk) begin
       if (!rst_core_n) begin
         for (int j = 0; j < 7; j++) begin
@@ -104,27 +136,51 @@ module v_filter
       end
     end
 
+    // Tap j weights row k-7+j, row k being the current input
     always_comb begin
       for (int j = 0; j < 7; j++) begin
         column[j] = history[j];
       end
+      column[3] = in_fullpel_y ? pixel : history[3];
       column[7] = pixel;
     end
 
     // Products, cycle 6
-    always_ff @(posedge clk) begin
-      for (int j = 0; j < 8; j++) begin
-        product[j] <= 16'($signed({1'b0, column[j]}) * $signed(taps[9*j +: 9]));
+    for (genvar j = 0; j < 8; j++) begin : g_tap
+
+      localparam int TAP_W     = tap_width(j);
+      localparam int PRODUCT_W = TAP_W + 8;
+
+      logic signed [TAP_W-1:0]     tap;
+      logic signed [PRODUCT_W-1:0] product;
+
+      assign tap = TAP_W'($signed(taps[9*j +: 9]));
+
+      // The identity weight 128 does not fit the centre tap width and is taken as a shift.
+      if (j == 3) begin : g_centre
+        always_ff @(posedge clk) begin
+          product <= identity ? $signed({1'b0, column[j], 7'd0}) : PRODUCT_W'($signed({1'b0, column[j]}) * tap);
+        end
+      end else begin : g_outer
+        always_ff @(posedge clk) begin
+          product <= PRODUCT_W'($signed({1'b0, column[j]}) * tap);
+        end
       end
+
+      assign terms[j] = 17'(product);
+
     end
 
     // Sum, round and clip, cycle 7
-    always_comb begin
-      total = 17'sd64;
-      for (int j = 0; j < 8; j++) begin
-        total = total + 17'(product[j]);
-      end
-    end
+    // The nine terms are reduced in carry-save form ahead of one carry-propagate add.
+    assign {carry1a, sum1a} = compress(terms[0], terms[1], terms[2]);
+    assign {carry1b, sum1b} = compress(terms[3], terms[4], terms[5]);
+    assign {carry1c, sum1c} = compress(terms[6], terms[7], 17'd64);
+    assign {carry2a, sum2a} = compress(sum1a, carry1a, sum1b);
+    assign {carry2b, sum2b} = compress(carry1b, sum1c, carry1c);
+    assign {carry3, sum3}   = compress(sum2a, carry2a, sum2b);
+    assign {carry4, sum4}   = compress(sum3, carry3, carry2b);
+    assign total            = $signed(sum4 + carry4);
 
     always_ff @(posedge clk) begin
       result <= clip_pixel(total >>> 7);
