@@ -105,10 +105,10 @@ module block_stats
   // Partial and block sums
   // The updated partial is also registered on its own, so that the squares
   // start from a flop and not from the partial select.
-  assign next16_sum = (start16 ? 17'sd0 : part16_sum[in_row8[2:1]]) + 17'(in_sum);
-  assign next16_sse = (start16 ? 24'd0  : part16_sse[in_row8[2:1]]) + 24'(in_sse);
-  assign next32_sum = (start32 ? 19'sd0 : part32_sum[in_row8[2]])   + 19'(in_sum);
-  assign next32_sse = (start32 ? 26'd0  : part32_sse[in_row8[2]])   + 26'(in_sse);
+  assign next16_sum = start16 ? 17'(in_sum) : part16_sum[in_row8[2:1]] + 17'(in_sum);
+  assign next16_sse = start16 ? 24'(in_sse) : part16_sse[in_row8[2:1]] + 24'(in_sse);
+  assign next32_sum = start32 ? 19'(in_sum) : part32_sum[in_row8[2]]   + 19'(in_sum);
+  assign next32_sse = start32 ? 26'(in_sse) : part32_sse[in_row8[2]]   + 26'(in_sse);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -116,8 +116,8 @@ module block_stats
       part16_sse[in_row8[2:1]] <= next16_sse;
       part32_sum[in_row8[2]]   <= next32_sum;
       part32_sse[in_row8[2]]   <= next32_sse;
-      total_sum                <= (first ? 21'sd0 : total_sum) + 21'(in_sum);
-      total_sse                <= (first ? 28'd0  : total_sse) + 28'(in_sse);
+      total_sum                <= first ? 21'(in_sum) : total_sum + 21'(in_sum);
+      total_sse                <= first ? 28'(in_sse) : total_sse + 28'(in_sse);
     end
   end
 

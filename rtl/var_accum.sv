@@ -24,34 +24,18 @@ module var_accum
   output logic [2:0]               out_slot
 );
 
-  localparam int ROW_SUM_W = 9 + $clog2(LANES);
-  localparam int ROW_SSE_W = 16 + $clog2(LANES);
-
   // --------------------------------------------------------------------------
-  // Row sums across the lanes, cycle 10
+  // Lane sums over the segment, cycle 10
   // --------------------------------------------------------------------------
 
-  logic signed [ROW_SUM_W-1:0] row_sum_next;
-  logic [ROW_SSE_W-1:0]        row_sse_next;
-
-  logic                        row_valid;
-  logic signed [ROW_SUM_W-1:0] row_sum;
-  logic [ROW_SSE_W-1:0]        row_sse;
-  logic                        row_seg_first;
-  logic                        row_seg_last;
-  logic [2:0]                  row_band;
-  logic [2:0]                  row_col8;
-  logic                        row_eval_last;
-  logic [2:0]                  row_slot;
-
-  always_comb begin
-    row_sum_next = '0;
-    row_sse_next = '0;
-    for (int i = 0; i < LANES; i++) begin
-      row_sum_next = row_sum_next + ROW_SUM_W'($signed(in_diff[9*i +: 9]));
-      row_sse_next = row_sse_next + ROW_SSE_W'(in_square[16*i +: 16]);
-    end
-  end
+  logic                   row_valid;
+  logic                   row_seg_last;
+  logic [2:0]             row_band;
+  logic [2:0]             row_col8;
+  logic                   row_eval_last;
+  logic [2:0]             row_slot;
+  logic [LANES-1:0][11:0] lane_sums;
+  logic [LANES-1:0][18:0] lane_sses;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -62,9 +46,6 @@ module var_accum
   end
 
   always_ff @(posedge clk) begin
-    row_sum       <= row_sum_next;
-    row_sse       <= row_sse_next;
-    row_seg_first <= in_side[SIDE_SEG_FIRST];
     row_seg_last  <= in_side[SIDE_SEG_LAST];
     row_band      <= in_side[SIDE_BAND +: 3];
     row_col8      <= in_side[SIDE_COL8 +: 3];
@@ -72,9 +53,35 @@ module var_accum
     row_slot      <= in_side[SIDE_SLOT +: 3];
   end
 
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+
+    logic signed [11:0] diff;
+    logic [18:0]        square;
+    logic signed [11:0] lane_sum;
+    logic [18:0]        lane_sse;
+
+    assign diff   = 12'($signed(in_diff[9*i +: 9]));
+    assign square = 19'(in_square[16*i +: 16]);
+
+    // Single-cycle loop, reloaded by the first row of each segment
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        lane_sum <= in_side[SIDE_SEG_FIRST] ? diff   : lane_sum + diff;
+        lane_sse <= in_side[SIDE_SEG_FIRST] ? square : lane_sse + square;
+      end
+    end
+
+    assign lane_sums[i] = lane_sum;
+    assign lane_sses[i] = lane_sse;
+
+  end
+
   // --------------------------------------------------------------------------
-  // Segment accumulators, cycle 11
+  // Segment totals across the lanes, cycle 11
   // --------------------------------------------------------------------------
+
+  logic signed [14:0] seg_sum_next;
+  logic [21:0]        seg_sse_next;
 
   logic               seg_done;
   logic signed [14:0] seg_sum;
@@ -84,6 +91,15 @@ module var_accum
   logic               seg_eval_last;
   logic [2:0]         seg_slot;
 
+  always_comb begin
+    seg_sum_next = '0;
+    seg_sse_next = '0;
+    for (int i = 0; i < LANES; i++) begin
+      seg_sum_next = seg_sum_next + 15'($signed(lane_sums[i]));
+      seg_sse_next = seg_sse_next + 22'(lane_sses[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       seg_done <= 1'b0;
@@ -92,15 +108,9 @@ module var_accum
     end
   end
 
-  // Single-cycle loop
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      seg_sum <= (row_seg_first ? 15'sd0 : seg_sum) + 15'(row_sum);
-      seg_sse <= (row_seg_first ? 22'd0 : seg_sse) + 22'(row_sse);
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    seg_sum       <= seg_sum_next;
+    seg_sse       <= seg_sse_next;
     seg_band      <= row_band;
     seg_col8      <= row_col8;
     seg_eval_last <= row_eval_last;

@@ -27,6 +27,23 @@ name = "shift"
 sdc  = ["constraints/monarch_imd_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Every port is driven and loaded as in the SDCs
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Shift mode has no locked budgets; the tester's pins get 1 ns each way
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 

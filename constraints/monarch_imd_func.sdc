@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# monarch_imd_func.sdc  functional mode constraints (ps, fF)
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 909  [get_ports clk]
+create_clock -name cfg_clk -period 1818 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# cfg_clk is clk divided by two at the SoC top. Integration allows 15 ps of
+# skew between the two clock pins, which the block cannot see, so it is added
+# to the uncertainty of every path between the domains.
+set_clock_uncertainty -setup 42 -from clk     -to cfg_clk
+set_clock_uncertainty -setup 42 -from cfg_clk -to clk
+set_clock_uncertainty -hold  23 -from clk     -to cfg_clk
+set_clock_uncertainty -hold  23 -from cfg_clk -to clk
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+
+# Functional mode runs with scan off, so the reset synchronizers drive the
+# resets and their bypass muxes are not timed.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Shift is off in functional mode, so every scan flop takes D and every
+# clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has only a typical view, so it takes twice the ordinary margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous and reaches only the first flop of its synchronizer.
+# The zero input delay just ties the port to clk, so that check_setup sees it
+# constrained. The maximum delay below replaces its setup check and bounds
+# the wire to one clk period.
+set_input_delay 0 -clock clk [get_ports rst_n]
+
+# Bound for the asynchronous reset wire, one clk period
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+
+# An asynchronous edge has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+
+# cfg_rst_n likewise reaches only its synchronizer, and is tied to cfg_clk
+# for check_setup.
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+
+# Bound for the asynchronous reset wire, one cfg_clk period
+set_max_delay 1818 -ignore_clock_latency -from [get_ports cfg_rst_n]
+
+# An asynchronous edge has no hold relation to cfg_clk.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set config [at_mean_arrival cfg_clk]
+
+# Job, north
+set job_in  [get_ports {job_valid job_data*}]
+set job_out [get_ports job_ready]
+set_input_delay  {*}$core -max 360 $job_in
+set_input_delay  {*}$core -min 0   $job_in
+set_output_delay {*}$core -max 360 $job_out
+set_output_delay {*}$core -min 0   $job_out
+
+# Tile write, west
+set tile_in  [get_ports {tile_valid tile_addr* tile_data*}]
+set tile_out [get_ports tile_ready]
+set_input_delay  {*}$core -max 500 $tile_in
+set_input_delay  {*}$core -min 0   $tile_in
+set_output_delay {*}$core -max 500 $tile_out
+set_output_delay {*}$core -min 0   $tile_out
+
+# Decision, east
+set dec_in  [get_ports dec_ready]
+set dec_out [get_ports {dec_valid dec_data*}]
+set_input_delay  {*}$core -max 410 $dec_in
+set_input_delay  {*}$core -min 0   $dec_in
+set_output_delay {*}$core -max 410 $dec_out
+set_output_delay {*}$core -min 0   $dec_out
+
+# AXI4-Lite register bank, south
+set axi_in  [get_ports -filter "direction == input"  s_axi_*]
+set axi_out [get_ports -filter "direction == output" s_axi_*]
+set_input_delay  {*}$config -max 900 $axi_in
+set_input_delay  {*}$config -min 0   $axi_in
+set_output_delay {*}$config -max 900 $axi_out
+set_output_delay {*}$config -min 0   $axi_out
+
+# Scan pins, south. Their chains are idle in functional mode, and zero
+# budgets keep the paths timed without reserving time outside the block.
+set scan_data_in  [get_ports scan_in*]
+set scan_data_out [get_ports scan_out*]
+set_input_delay  {*}$core -max 0 $scan_data_in
+set_input_delay  {*}$core -min 0 $scan_data_in
+set_output_delay {*}$core -max 0 $scan_data_out
+set_output_delay {*}$core -min 0 $scan_data_out
