@@ -243,6 +243,7 @@ module monarch_imd_tb;
   logic         cfg_reset_acted;
   logic         cfg_quiet;
   int           cfg_first_access;
+  int           cfg_run_edges;
 
   // Figures and bookkeeping
   int           figure_kind [FIGURES_MAX];
@@ -564,6 +565,20 @@ module monarch_imd_tb;
         errors_cfg++;
         $display("ERROR cycle %0d: unknown bits in an AXI response", cycle);
       end
+
+      // A read is pending from AR acceptance until the R transfer, and RVALID
+      // is high for all of it after the first cycle. The master never offers
+      // AR early, so arready is checked as a level: exactly NOT rvalid.
+      if (s_axi_arready !== !s_axi_rvalid) begin
+        errors_cfg++;
+        $display("ERROR cycle %0d: arready %b with rvalid %b (AR must be taken exactly when no read is pending)",
+                 cycle, s_axi_arready, s_axi_rvalid);
+      end
+      if (s_axi_bvalid && (s_axi_awready || s_axi_wready)) begin
+        errors_cfg++;
+        $display("ERROR cycle %0d: awready %b wready %b while a write response is pending", cycle,
+                 s_axi_awready, s_axi_wready);
+      end
       if (b_pending && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_saved)) begin
         errors_cfg++;
         $display("ERROR cycle %0d: bvalid fell or bresp changed before bready", cycle);
@@ -595,12 +610,26 @@ module monarch_imd_tb;
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_active = 1'b0;
+      cfg_run_edges = 0;
       if (write_head < write_flush)
         write_head = write_flush;
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid <= 1'b0;
       s_axi_bready <= 1'b0;
     end else begin
+      // AW and W are each taken exactly when the slave holds none of its kind
+      // and no response waits, checked here before this edge's transfers are
+      // counted. The slave may still hold a dropped write until e4 of a
+      // reset, so the check starts at e4 after the release.
+      if (cfg_reset_acted && cfg_run_edges >= 3 &&
+          (s_axi_awready !== !(write_active && aw_sent) || s_axi_wready !== !(write_active && w_sent))) begin
+        errors_write++;
+        $display("ERROR cycle %0d: awready %b wready %b, slave holding address %b data %b", cycle,
+                 s_axi_awready, s_axi_wready, write_active && aw_sent, write_active && w_sent);
+      end
+      if (cfg_run_edges < 3)
+        cfg_run_edges = cfg_run_edges + 1;
+
       if (s_axi_bvalid && s_axi_bready && cfg_reset_acted) begin
         write_progress = cycle;
         if (!write_active || !aw_sent || !w_sent) begin
@@ -1008,6 +1037,7 @@ module monarch_imd_tb;
     cfg_reset_acted = 1'b0;
     cfg_quiet = 1'b1;
     cfg_first_access = 0;
+    cfg_run_edges = 0;
     figures = 0;
     last_traffic_op = 0;
     seq_progress = 0;

@@ -1223,6 +1223,34 @@ def case_axi():
         case.job(make_job(size, 1, 1, candidates, **quantizers(rand)))
         case.read(model.REG_CONFIG)
     case.job(make_job(0, 0, 0, {LAST_ZERO: (0, 0, 1)}, last=True))
+    case.wait(WAIT_RECORDS)
+
+    # ------------------------------------------------------------------
+    # Write while the job queue is full
+    # ------------------------------------------------------------------
+    # With no window held, the first job waits at the window gate, the second
+    # stays complete in assembly and the third header stops in the first
+    # input entry. Its first candidate word then fills the second entry
+    # after CONFIG has changed, and must not replace the header's snapshot.
+    case.label("queue snapshot")
+    case.write(model.REG_CONFIG, 0x0FFF)
+    case.write(model.REG_THRESH, 0x0266)
+    stalled = moving_window(rand, 15, motion=(-1, 1), golden_motion=(1, 1), picture=window.picture)
+    queued = []
+    for step in range(3):
+        candidates = random_candidates(rand, 3, 2, 2, 0xFF, (-1, 1), 12, "both")
+        queued.append(make_job(3, 2, 2, candidates, first=step == 0, window=15, **quantizers(rand)))
+    case.job(queued[0])
+    case.job(queued[1])
+    words = queued[2].words()
+    case.words(words[:1])
+    case.write(model.REG_CONFIG, 0x0C00)
+    case.words(words[1:])
+    case.status(STATUS_FIELDS & ~0xF0)
+    case.tiles(stalled.changed_beats(window))
+    assert case.differs_under(queued[2], 0x0C00, 0x0266)
+    case.write(model.REG_CONFIG, 0x0FFF)
+    case.job(make_job(0, 0, 0, {LAST_ZERO: (0, 0, 1)}, last=True))
 
     case.finish()
     return case
