@@ -85,24 +85,25 @@ The row pipeline is shown below, with cycle numbers relative to the read
 request of a row in cycle 0. A signal of cycle k is a register output loaded at
 the edge that ends cycle k-1.
 
-=====  ============================  ==========================================================
+=====  ============================  ==========================================================================
 Cycle  Unit                          Content
-=====  ============================  ==========================================================
+=====  ============================  ==========================================================================
 0      ``eval_sequencer``            Reference read request (reference, row, group, offset)
 1      SRAM                          Address sampled at the edge that ends cycle 0
 2      ``ref_buffer``                Captured bank words, east of the bank wall
-3      ``align_shifter``             ``WIN`` pixels from the offset, reference multiplexer
-4      ``h_filter``                  Products, source read request for the row due in cycle 7
-5      ``h_filter``                  ``LANES`` horizontally filtered pixels
-6      ``v_filter``                  Products
-7      ``v_filter``, ``src_buffer``  Predicted pixels (emitting rows only), source pixels
-8      ``resid_lane``                Difference
-9      ``resid_lane``                Square, difference delayed
-10     ``var_accum``                 Lane sums of difference and square
-11     ``var_accum``                 8-row segment accumulators, one-cycle loop
-12+    ``block_stats``               8x8 results, block totals, var, tx, skip (within 6 cycles)
+3      ``align_shifter``             ``WIN`` pixels from the offset, last and golden
+4      ``h_filter``                  Selected reference pixels, horizontal taps
+5      ``h_filter``                  Products and vertical taps, source read request for the row due in cycle 8
+6      ``h_filter``                  ``LANES`` horizontally filtered pixels, vertical taps
+7      ``v_filter``                  Products
+8      ``v_filter``, ``src_buffer``  Predicted pixels (emitting rows only), source pixels
+9      ``resid_lane``                Difference
+10     ``resid_lane``                Square, difference delayed
+11     ``var_accum``                 Lane sums of difference and square
+12     ``var_accum``                 8-row segment accumulators, one-cycle loop
+13+    ``block_stats``               8x8 results, block totals, var, tx, skip (within 6 cycles)
 ..     ``model_unit``                Cost, at most 22 cycles after its input
-=====  ============================  ==========================================================
+=====  ============================  ==========================================================================
 
 The model unit's cost must arrive at most 32 cycles after the last residual row
 of the evaluation enters ``var_accum``, so that it is hidden under the next

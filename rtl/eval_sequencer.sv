@@ -72,7 +72,7 @@ module eval_sequencer
   output logic [2:0]        hfilt_phase_y,
   output logic [SIDE_W-1:0] hfilt_side,
 
-  // Source read, cycle 4
+  // Source read, cycle 5
   output logic              src_read,
   output logic [5:0]        src_row,
   output logic [1:0]        src_group,
@@ -88,7 +88,7 @@ module eval_sequencer
 
   localparam logic [1:0] WINDOW_HELD  = 2'd2;
   localparam int         STRIP_SHIFT  = (LANES == 8) ? 3 : 2;
-  localparam int         DRAIN_CYCLES = 20;
+  localparam int         DRAIN_CYCLES = 21;
 
   // Evaluation order of candidates: last zero, last nearest, golden zero,
   // last near, last new, golden nearest, golden near, golden new
@@ -677,15 +677,15 @@ module eval_sequencer
   logic [1:0]        delay_kernel [3];
   logic [2:0]        delay_phase  [3];
   logic [2:0]        delay_phase_y[3];
-  logic              delay_src_read   [4];
-  logic [5:0]        delay_src_row    [4];
-  logic [5:0]        delay_src_column [4];
+  logic              delay_src_read   [5];
+  logic [5:0]        delay_src_row    [5];
+  logic [5:0]        delay_src_column [5];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int d = 0; d < 3; d++)
         delay_valid[d] <= 1'b0;
-      for (int d = 0; d < 4; d++)
+      for (int d = 0; d < 5; d++)
         delay_src_read[d] <= 1'b0;
     end else begin
       delay_valid[0]    <= issue_valid;
@@ -695,6 +695,7 @@ module eval_sequencer
       delay_src_read[1] <= delay_src_read[0];
       delay_src_read[2] <= delay_src_read[1];
       delay_src_read[3] <= delay_src_read[2];
+      delay_src_read[4] <= delay_src_read[3];
     end
   end
 
@@ -713,7 +714,7 @@ module eval_sequencer
       delay_phase[d]   <= delay_phase[d-1];
       delay_phase_y[d] <= delay_phase_y[d-1];
     end
-    for (int d = 1; d < 4; d++) begin
+    for (int d = 1; d < 5; d++) begin
       delay_src_row[d]    <= delay_src_row[d-1];
       delay_src_column[d] <= delay_src_column[d-1];
     end
@@ -727,9 +728,9 @@ module eval_sequencer
   assign hfilt_phase_y   = delay_phase_y[2];
   assign hfilt_fullpel_y = (delay_phase_y[2] == 3'd0);
 
-  assign src_read   = delay_src_read[3];
-  assign src_row    = delay_src_row[3];
-  assign src_group  = delay_src_column[3][5:4];
-  assign src_offset = delay_src_column[3][3:0];
+  assign src_read   = delay_src_read[4];
+  assign src_row    = delay_src_row[4];
+  assign src_group  = delay_src_column[4][5:4];
+  assign src_offset = delay_src_column[4][3:0];
 
 endmodule

@@ -11,7 +11,9 @@ module h_filter
   input  logic                     rst_core_n,
 
   input  logic                     in_valid,
-  input  logic [(LANES+7)*8-1:0]   in_pixels,
+  input  logic [(LANES+7)*8-1:0]   in_pixels_last,
+  input  logic [(LANES+7)*8-1:0]   in_pixels_golden,
+  input  logic                     in_select_golden,
   input  logic [1:0]               in_kernel,
   input  logic [2:0]               in_phase,
   input  logic                     in_fullpel_y,
@@ -20,11 +22,11 @@ module h_filter
 
   output logic                     out_valid,
   output logic [LANES*8-1:0]       out_pixels,
-  output logic [1:0]               out_kernel,
-  output logic [2:0]               out_phase_y,
-  output logic                     out_fullpel_y,
+  output logic [71:0]              out_vtaps,
   output logic [SIDE_W-1:0]        out_side
 );
+
+  localparam int WIN = LANES + 7;
 
   function automatic logic [7:0] clip_pixel(input logic signed [16:0] value);
     if (value < 0) begin
@@ -54,43 +56,20 @@ module h_filter
   endfunction
 
   // --------------------------------------------------------------------------
-  // Row control, two stages
+  // Stage 0, cycle 4
   // --------------------------------------------------------------------------
 
-  logic              valid_s1;
-  logic [1:0]        kernel_s1;
-  logic [2:0]        phase_y_s1;
-  logic              fullpel_y_s1;
-  logic [SIDE_W-1:0] side_s1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      valid_s1  <= 1'b0;
-      out_valid <= 1'b0;
-    end else begin
-      valid_s1  <= in_valid;
-      out_valid <= valid_s1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    kernel_s1     <= in_kernel;
-    phase_y_s1    <= in_phase_y;
-    fullpel_y_s1  <= in_fullpel_y;
-    side_s1       <= in_side;
-
-    out_kernel    <= kernel_s1;
-    out_phase_y   <= phase_y_s1;
-    out_fullpel_y <= fullpel_y_s1;
-    out_side      <= side_s1;
-  end
-
-  // --------------------------------------------------------------------------
-  // Taps, shared by every lane
-  // --------------------------------------------------------------------------
-
-  logic [71:0] taps;
-  logic        identity;
+  // The reference select and the tap lookup get a stage of their own, so
+  // that the multipliers start from registers.
+  logic              valid_s0;
+  logic [SIDE_W-1:0] side_s0;
+  logic [WIN*8-1:0]  pixels_s0;
+  logic [71:0]       taps_s0;
+  logic              identity_s0;
+  logic [1:0]        kernel_s0;
+  logic [2:0]        phase_y_s0;
+  logic              fullpel_y_s0;
+  logic [71:0]       taps;
 
   kernel_table u_taps (
     .kernel (in_kernel),
@@ -98,7 +77,56 @@ module h_filter
     .taps   (taps)
   );
 
-  assign identity = (in_phase == 3'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_core_n)
+      valid_s0 <= 1'b0;
+    else
+      valid_s0 <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    side_s0      <= in_side;
+    pixels_s0    <= in_select_golden ? in_pixels_golden : in_pixels_last;
+    taps_s0      <= taps;
+    identity_s0  <= (in_phase == 3'd0);
+    kernel_s0    <= in_kernel;
+    phase_y_s0   <= in_phase_y;
+    fullpel_y_s0 <= in_fullpel_y;
+  end
+
+  // --------------------------------------------------------------------------
+  // Row control and vertical taps
+  // --------------------------------------------------------------------------
+
+  logic              valid_s1;
+  logic [SIDE_W-1:0] side_s1;
+  logic [71:0]       vtaps_kernel;
+  logic [71:0]       vtaps_s1;
+
+  kernel_table u_vtaps (
+    .kernel (kernel_s0),
+    .phase  (phase_y_s0),
+    .taps   (vtaps_kernel)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      valid_s1  <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_s1  <= valid_s0;
+      out_valid <= valid_s1;
+    end
+  end
+
+  // A full-pixel row passes the vertical filter as weight 128 on the newest row
+  always_ff @(posedge clk) begin
+    side_s1   <= side_s0;
+    vtaps_s1  <= fullpel_y_s0 ? {9'sd128, 63'd0} : vtaps_kernel;
+
+    out_side  <= side_s1;
+    out_vtaps <= vtaps_s1;
+  end
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -124,7 +152,7 @@ module h_filter
     logic signed [16:0] total;
     logic [7:0]         result;
 
-    // Products, cycle 4
+    // Products, cycle 5
     for (genvar j = 0; j < 8; j++) begin : g_tap
 
       localparam int TAP_W     = tap_width(j);
@@ -134,13 +162,13 @@ module h_filter
       logic signed [TAP_W-1:0]     tap;
       logic signed [PRODUCT_W-1:0] product;
 
-      assign pixel = in_pixels[8*(i+j) +: 8];
-      assign tap   = TAP_W'($signed(taps[9*j +: 9]));
+      assign pixel = pixels_s0[8*(i+j) +: 8];
+      assign tap   = TAP_W'($signed(taps_s0[9*j +: 9]));
 
       // The identity weight 128 does not fit the centre tap width and is taken as a shift.
       if (j == 3) begin : g_centre
         always_ff @(posedge clk) begin
-          product <= identity ? $signed({1'b0, pixel, 7'd0}) : PRODUCT_W'($signed({1'b0, pixel}) * tap);
+          product <= identity_s0 ? $signed({1'b0, pixel, 7'd0}) : PRODUCT_W'($signed({1'b0, pixel}) * tap);
         end
       end else begin : g_outer
         always_ff @(posedge clk) begin
@@ -152,7 +180,7 @@ module h_filter
 
     end
 
-    // Sum, round and clip, cycle 5
+    // Sum, round and clip, cycle 6
     // The nine terms are reduced in carry-save form ahead of one carry-propagate add.
     assign {carry1a, sum1a} = compress(terms[0], terms[1], terms[2]);
     assign {carry1b, sum1b} = compress(terms[3], terms[4], terms[5]);

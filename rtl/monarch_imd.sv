@@ -181,12 +181,6 @@ module monarch_imd
     .out_pixels (golden_window)
   );
 
-  // Reference multiplexer, cycle 3
-  logic             ref_select;
-  logic [WIN*8-1:0] filter_window;
-
-  assign filter_window = ref_select ? golden_window : last_window;
-
   logic             src_read;
   logic [5:0]       src_row;
   logic [1:0]       src_group;
@@ -224,6 +218,7 @@ module monarch_imd
     .clk_out     (lanes_clock)
   );
 
+  logic              ref_select;
   logic              hfilt_valid;
   logic [1:0]        hfilt_kernel;
   logic [2:0]        hfilt_phase;
@@ -233,29 +228,27 @@ module monarch_imd
 
   logic               horizontal_valid;
   logic [LANES*8-1:0] horizontal_pixels;
-  logic [1:0]         horizontal_kernel;
-  logic [2:0]         horizontal_phase_y;
-  logic               horizontal_fullpel_y;
+  logic [71:0]        horizontal_vtaps;
   logic [SIDE_W-1:0]  horizontal_side;
 
   h_filter #(
     .LANES (LANES)
   ) u_hfilt (
-    .clk           (lanes_clock),
-    .rst_core_n    (rst_core_n),
-    .in_valid      (hfilt_valid),
-    .in_pixels     (filter_window),
-    .in_kernel     (hfilt_kernel),
-    .in_phase      (hfilt_phase),
-    .in_fullpel_y  (hfilt_fullpel_y),
-    .in_phase_y    (hfilt_phase_y),
-    .in_side       (hfilt_side),
-    .out_valid     (horizontal_valid),
-    .out_pixels    (horizontal_pixels),
-    .out_kernel    (horizontal_kernel),
-    .out_phase_y   (horizontal_phase_y),
-    .out_fullpel_y (horizontal_fullpel_y),
-    .out_side      (horizontal_side)
+    .clk              (lanes_clock),
+    .rst_core_n       (rst_core_n),
+    .in_valid         (hfilt_valid),
+    .in_pixels_last   (last_window),
+    .in_pixels_golden (golden_window),
+    .in_select_golden (ref_select),
+    .in_kernel        (hfilt_kernel),
+    .in_phase         (hfilt_phase),
+    .in_fullpel_y     (hfilt_fullpel_y),
+    .in_phase_y       (hfilt_phase_y),
+    .in_side          (hfilt_side),
+    .out_valid        (horizontal_valid),
+    .out_pixels       (horizontal_pixels),
+    .out_vtaps        (horizontal_vtaps),
+    .out_side         (horizontal_side)
   );
 
   logic               predict_valid;
@@ -269,9 +262,7 @@ module monarch_imd
     .rst_core_n   (rst_core_n),
     .in_valid     (horizontal_valid),
     .in_pixels    (horizontal_pixels),
-    .in_kernel    (horizontal_kernel),
-    .in_phase_y   (horizontal_phase_y),
-    .in_fullpel_y (horizontal_fullpel_y),
+    .in_taps      (horizontal_vtaps),
     .in_side      (horizontal_side),
     .out_valid    (predict_valid),
     .out_pixels   (predict_pixels),

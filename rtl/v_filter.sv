@@ -12,9 +12,7 @@ module v_filter
 
   input  logic                     in_valid,
   input  logic [LANES*8-1:0]       in_pixels,
-  input  logic [1:0]               in_kernel,
-  input  logic [2:0]               in_phase_y,
-  input  logic                     in_fullpel_y,
+  input  logic [71:0]              in_taps,
   input  logic [SIDE_W-1:0]        in_side,
 
   output logic                     out_valid,
@@ -37,15 +35,23 @@ module v_filter
     compress = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), 1'b0, a ^ b ^ c};
   endfunction
 
-  // Tap ranges over every kernel and phase set the product widths. Taps 0
+  // Tap ranges over every kernel and phase set the multiplier widths. Taps 0
   // and 7 lie in -4..0, taps 1 and 6 in -4..11, taps 2 and 5 in -24..29, and
-  // taps 3 and 4 in 0..125 apart from the 128 of the phase-0 identity.
+  // taps 3 and 4 in 0..125. The weight 128 can also reach tap 3 (phase-0
+  // identity) and tap 7 (full pixel, newest row), and is taken as a shift.
   function automatic int tap_width(input int j);
     case (j)
       0, 7:    tap_width = 3;
       1, 6:    tap_width = 5;
       2, 5:    tap_width = 6;
       default: tap_width = 8;
+    endcase
+  endfunction
+
+  function automatic int product_width(input int j);
+    case (j)
+      3, 7:    product_width = 16;
+      default: product_width = tap_width(j) + 8;
     endcase
   endfunction
 
@@ -70,25 +76,6 @@ module v_filter
     side_s1  <= in_side;
     out_side <= side_s1;
   end
-
-  // --------------------------------------------------------------------------
-  // Taps, shared by every lane
-  // --------------------------------------------------------------------------
-
-  // Full pixel is run as the phase-0 identity with the newest row moved into
-  // the centre column, which gives the same result as weight 128 on tap 7.
-  logic [2:0]  phase;
-  logic        identity;
-  logic [71:0] taps;
-
-  assign phase    = in_fullpel_y ? 3'd0 : in_phase_y;
-  assign identity = (phase == 3'd0);
-
-  kernel_table u_taps (
-    .kernel (in_kernel),
-    .phase  (phase),
-    .taps   (taps)
-  );
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -141,25 +128,27 @@ module v_filter
       for (int j = 0; j < 7; j++) begin
         column[j] = history[j];
       end
-      column[3] = in_fullpel_y ? pixel : history[3];
       column[7] = pixel;
     end
 
-    // Products, cycle 6
+    // Products, cycle 7
     for (genvar j = 0; j < 8; j++) begin : g_tap
 
       localparam int TAP_W     = tap_width(j);
-      localparam int PRODUCT_W = TAP_W + 8;
+      localparam int PRODUCT_W = product_width(j);
 
       logic signed [TAP_W-1:0]     tap;
       logic signed [PRODUCT_W-1:0] product;
 
-      assign tap = TAP_W'($signed(taps[9*j +: 9]));
+      assign tap = TAP_W'($signed(in_taps[9*j +: 9]));
 
-      // The identity weight 128 does not fit the centre tap width and is taken as a shift.
-      if (j == 3) begin : g_centre
+      if (j == 3 || j == 7) begin : g_shift
+        logic shift;
+
+        assign shift = (in_taps[9*j +: 9] == 9'd128);
+
         always_ff @(posedge clk) begin
-          product <= identity ? $signed({1'b0, column[j], 7'd0}) : PRODUCT_W'($signed({1'b0, column[j]}) * tap);
+          product <= shift ? $signed({1'b0, column[j], 7'd0}) : PRODUCT_W'($signed({1'b0, column[j]}) * tap);
         end
       end else begin : g_outer
         always_ff @(posedge clk) begin
@@ -171,7 +160,7 @@ module v_filter
 
     end
 
-    // Sum, round and clip, cycle 7
+    // Sum, round and clip, cycle 8
     // The nine terms are reduced in carry-save form ahead of one carry-propagate add.
     assign {carry1a, sum1a} = compress(terms[0], terms[1], terms[2]);
     assign {carry1b, sum1b} = compress(terms[3], terms[4], terms[5]);
