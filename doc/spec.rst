@@ -69,8 +69,10 @@ and they always sit in different banks. The horizontal pass feeds a seven-row
 history in each vertical lane. A strip of an evaluation with a sub-pixel
 vertical phase reads H+7 rows, and one at full vertical pixel reads H rows.
 
-A full-pixel evaluation runs through both passes with the identity kernel
-(tap 128 at the centre), which is exact after rounding. Every evaluation
+A full-pixel axis runs through its pass with an identity kernel, which is
+exact after rounding: tap 128 at the centre in the horizontal pass, and tap 128
+on the newest row in the vertical pass, so that no vertical fill rows are
+needed. Every evaluation
 therefore has the same pipeline latency, and evaluations follow each other with
 no idle cycle. Each row carries a side-band tag (emit, band, segment first and
 last, 8x8 column, strip parity, last row of the evaluation, meta slot), whose
@@ -471,7 +473,8 @@ The regions are placed from west to east as follows:
   of the write pins. Read data of the western banks crosses their neighbours on
   M6, using about 55 % of the tracks over the easternmost bank.
 * Each reference's bank select, capture registers and shifter (last in the
-  north half, golden in the south half), then the reference multiplexer.
+  north half, golden in the south half). The reference multiplexer is the first
+  register stage of ``h_filter``, at the west edge of the lanes.
 * The lanes, ``LANES`` columns from about x 100 to 185 um at full height, lane
   0 westmost, with the 8x8 statistics and adder trees on their east side.
 * S upright at about x 197 um, with its pins facing west toward the lanes.

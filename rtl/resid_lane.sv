@@ -53,12 +53,12 @@ module resid_lane
     logic signed [8:0]  diff_s2;
     logic [15:0]        square;
 
-    // Difference, cycle 8
+    // Difference, cycle 9
     always_ff @(posedge clk) begin
       diff <= $signed({1'b0, in_src[8*i +: 8]}) - $signed({1'b0, in_pred[8*i +: 8]});
     end
 
-    // Square, cycle 9
+    // Square, cycle 10
     always_ff @(posedge clk) begin
       diff_s2 <= diff;
       square  <= 16'(diff * diff);

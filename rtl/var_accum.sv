@@ -25,7 +25,7 @@ module var_accum
 );
 
   // --------------------------------------------------------------------------
-  // Lane sums over the segment, cycle 10
+  // Lane sums over the segment, cycle 11
   // --------------------------------------------------------------------------
 
   logic                   row_valid;
@@ -77,7 +77,7 @@ module var_accum
   end
 
   // --------------------------------------------------------------------------
-  // Segment totals across the lanes, cycle 11
+  // Segment totals across the lanes, cycle 12
   // --------------------------------------------------------------------------
 
   logic signed [14:0] seg_sum_next;
@@ -118,7 +118,7 @@ module var_accum
   end
 
   // --------------------------------------------------------------------------
-  // 8x8 result, cycle 12
+  // 8x8 result, cycle 13
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
