@@ -1,0 +1,233 @@
+# ----------------------------------------------------------------------------
+# Makefile  monarch_imd implementation flow on ASAP7
+# ----------------------------------------------------------------------------
+
+BUILD_DIR ?= build
+LANES     ?= 4
+THREADS   ?= 4
+
+include flow/config.mk
+
+export BUILD_DIR LANES THREADS
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+ifeq ($(FLOORPLAN),trial)
+STAGE_DIR    = $(BUILD_DIR)/trial
+else
+STAGE_DIR    = $(BUILD_DIR)
+endif
+
+NETLIST     ?= $(BUILD_DIR)/synth/monarch_imd.v
+SCAN_SWAP   ?= flow/scan_swap.py
+SDC_FUNC     = constraints/monarch_imd_func.sdc
+RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export LIB_DIR    = $(BUILD_DIR)/lib
+export REPORT_DIR = $(STAGE_DIR)/reports
+LOG_DIR      = $(STAGE_DIR)/logs
+HASH_DIR     = $(STAGE_DIR)/hash
+
+OPENROAD     = openroad -no_splash -exit -threads $(THREADS)
+OPENROAD_PY  = openroad -no_splash -python -threads $(THREADS)
+TIMED        = /usr/bin/time -f '$@: %e s, %M kB' -a -o $(LOG_DIR)/runtime.txt
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+
+# Each stage depends on a hash of its input files and settings rather than on
+# their dates. The hash file is rewritten only when its content changes, so an
+# unchanged input never reruns a stage. File names are left out of the hash,
+# so that a netlist given by another path with the same content counts as the
+# same input.
+define stage_hash
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@{ sha256sum $(1) | cut -d ' ' -f 1; $(foreach name,$(2) THREADS,echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha=) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+$(LIB_DIR)/slow.list $(LIB_DIR)/fast.list:
+	@mkdir -p $(LIB_DIR)
+	@for name in $(if $(findstring slow,$(@F)),$(SLOW_LIB_NAMES),$(FAST_LIB_NAMES)); do \
+	  source=$$(ls $(PLATFORM_DIR)/lib/NLDM/$${name}_nldm_*.lib* | head -1); \
+	  copy=$(LIB_DIR)/$$(basename $${source%.gz}); \
+	  if [[ $$source == *.gz ]]; then gzip -dc $$source > $$copy; else cp $$source $$copy; fi; \
+	  echo $$copy; \
+	done > $@.new
+	@echo $(MACRO_LIBS) >> $@.new
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist is shared by both floorplans, so its hash stays in BUILD_DIR.
+$(BUILD_DIR)/hash/synth.sha: FORCE
+	$(call stage_hash,design.json $(RTL_FILES) flow/synth.tcl flow/cell_count.py,LANES)
+
+$(BUILD_DIR)/synth/monarch_imd.v: $(BUILD_DIR)/hash/synth.sha
+	@mkdir -p $(@D)
+	TMPDIR=/tmp $(TIMED) yosys -c flow/synth.tcl -l $(BUILD_DIR)/synth/synth.log > /dev/null
+
+.PHONY: synth
+synth: $(BUILD_DIR)/synth/monarch_imd.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops, power grid, lane slices
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_SETTINGS = FLOORPLAN DESIGN_NAME TECH_LEF SC_LEFS MACRO_LEFS PLACE_SITE ASPECT_RATIO \
+  CORE_MARGIN MACRO_HALO BANK_GAP TILE_STRIP SOURCE_BANK_X SOURCE_ORIENT BANK_ORIENT TRIAL_UTIL \
+  KEEPOUT_SIZE KEEPOUT_HALO KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS MIN_ROW_WIDTH PIN_LAYER_H \
+  PIN_LAYER_V PIN_LENGTH TAP_CELL TAP_DISTANCE SCAN_FLOP
+
+$(HASH_DIR)/floorplan.sha: $(NETLIST) FORCE
+	$(call stage_hash,$(NETLIST) flow/floorplan.py,$(FLOORPLAN_SETTINGS))
+
+$(STAGE_DIR)/1_floorplan.odb: $(HASH_DIR)/floorplan.sha
+	$(TIMED) $(OPENROAD_PY) flow/floorplan.py $(NETLIST) $@ 2>&1 | tee $(LOG_DIR)/1_floorplan.log
+
+$(HASH_DIR)/scan.sha: $(STAGE_DIR)/1_floorplan.odb FORCE
+	$(call stage_hash,$< $(SCAN_SWAP))
+
+$(STAGE_DIR)/2_scan.odb: $(HASH_DIR)/scan.sha
+	$(TIMED) $(OPENROAD_PY) $(SCAN_SWAP) $(STAGE_DIR)/1_floorplan.odb $@ 2>&1 | tee $(LOG_DIR)/2_scan.log
+
+$(HASH_DIR)/pdn.sha: $(STAGE_DIR)/2_scan.odb FORCE
+	$(call stage_hash,$< $(PDN_TCL))
+
+$(STAGE_DIR)/3_pdn.odb: $(HASH_DIR)/pdn.sha
+	IN_ODB=$(STAGE_DIR)/2_scan.odb OUT_ODB=$@ $(TIMED) $(OPENROAD) $(PDN_TCL) 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+$(HASH_DIR)/slice.sha: $(STAGE_DIR)/3_pdn.odb FORCE
+	$(call stage_hash,$< flow/slice.py,LANES SLICE_X_WEST SLICE_X_EAST SLICE_BANDS SLICE_WORD_BITS MACRO_HALO)
+
+$(STAGE_DIR)/4_slice.odb $(STAGE_DIR)/slice_positions.csv &: $(HASH_DIR)/slice.sha
+	$(TIMED) $(OPENROAD_PY) flow/slice.py $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/4_slice.odb \
+	  $(STAGE_DIR)/slice_positions.csv 2>&1 | tee $(LOG_DIR)/4_slice.log
+
+.PHONY: floorplan
+floorplan: $(STAGE_DIR)/1_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_MODE DONT_USE_CELLS SET_RC_TCL
+
+$(HASH_DIR)/place.sha: $(STAGE_DIR)/4_slice.odb $(LIB_DIR)/slow.list FORCE
+	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/place.tcl flow/read_libs.tcl,$(PLACE_SETTINGS))
+
+$(STAGE_DIR)/5_gpl.odb $(STAGE_DIR)/6_place.odb &: $(HASH_DIR)/place.sha
+	IN_ODB=$(STAGE_DIR)/4_slice.odb GPL_ODB=$(STAGE_DIR)/5_gpl.odb OUT_ODB=$(STAGE_DIR)/6_place.odb \
+	  $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log
+
+$(STAGE_DIR)/layout.png: $(STAGE_DIR)/6_place.odb flow/layout_image.py
+	echo 'read_db $<; write_def $(@:.png=.def)' | openroad -no_splash -threads $(THREADS) > $(LOG_DIR)/layout_image.log
+	klayout -zz -rd def_file=$(@:.png=.def) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd positions=$(STAGE_DIR)/slice_positions.csv -rd out=$@ -r flow/layout_image.py
+
+$(REPORT_DIR)/timing_func.rpt: $(STAGE_DIR)/6_place.odb
+	DESIGN=$< MODE=func REPORT=$@ $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/timing_func.log
+
+.PHONY: place image timing
+place: $(STAGE_DIR)/6_place.odb
+image: $(STAGE_DIR)/layout.png
+timing: $(REPORT_DIR)/timing_func.rpt
+
+# ----------------------------------------------------------------------------
+# Global route, for the floorplan comparison
+# ----------------------------------------------------------------------------
+
+GROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT SET_RC_TCL
+
+$(HASH_DIR)/groute.sha: $(STAGE_DIR)/6_place.odb FORCE
+	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/groute.tcl flow/read_libs.tcl,$(GROUTE_SETTINGS))
+
+$(STAGE_DIR)/7_groute.odb: $(HASH_DIR)/groute.sha
+	IN_ODB=$(STAGE_DIR)/6_place.odb OUT_ODB=$@ $(TIMED) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOG_DIR)/7_groute.log
+
+.PHONY: groute
+groute: $(STAGE_DIR)/7_groute.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-slices check-design ci-flow
+
+CHECK_FLOORPLAN = $(OPENROAD_PY) flow/check_floorplan.py $(STAGE_DIR)/6_place.odb 2>&1 \
+  | tee $(REPORT_DIR)/check_floorplan.rpt
+CHECK_SLICES    = $(OPENROAD_PY) flow/check_slices.py $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/slice_positions.csv 2>&1 \
+  | tee $(REPORT_DIR)/check_slices.rpt
+CHECK_DESIGN    = for mode in func shift; do \
+  IN_ODB=$(STAGE_DIR)/6_place.odb MODE=$$mode $(OPENROAD) flow/check_design.tcl 2>&1 \
+    | tee $(REPORT_DIR)/check_design_$$mode.rpt || status=1; done
+
+check-floorplan: $(STAGE_DIR)/6_place.odb
+	$(CHECK_FLOORPLAN)
+
+check-slices: $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/slice_positions.csv
+	$(CHECK_SLICES)
+
+check-design: $(STAGE_DIR)/6_place.odb $(LIB_DIR)/slow.list
+	status=0; $(CHECK_DESIGN); exit $$status
+
+# Every check runs, and the target fails if any of them failed.
+ci-flow: $(STAGE_DIR)/6_place.odb $(LIB_DIR)/slow.list
+	status=0; \
+	$(CHECK_FLOORPLAN) || status=1; \
+	$(CHECK_SLICES) || status=1; \
+	$(CHECK_DESIGN); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+-include flow/stages.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/monarch_imd.toml
+SIGNOFF_CORES ?= $(THREADS)
+
+.PHONY: ci ci-model ci-function ci-early fourstate
+
+ci-model:
+	python3 -m unittest discover -s model/tests -t .
+	python3 model/gen_q10_table.py --check
+	python3 tests/gen_cases.py --check
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/function
+
+ci-early: $(STAGE_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(BUILD_DIR)/signoff/early
+
+ci: ci-model fourstate ci-function ci-flow ci-early
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean-stages
+clean-stages:
+	rm -rf $(STAGE_DIR)/*.odb $(HASH_DIR) $(STAGE_DIR)/slice_positions.csv

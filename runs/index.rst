@@ -1,0 +1,17 @@
+===================
+Monarch-IMD runs
+===================
+
+Every run that decided something is listed below, with its record beside this
+file. Timing is at SS in func mode with 5 % OCV and ideal clocks unless the
+stage reached says otherwise. Area is placed standard cells and SRAMs.
+
+===  ================================  ============  ========  ========  =========  ========  ===  ============
+Run  What                              Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+===  ================================  ============  ========  ========  =========  ========  ===  ============
+01   First synthesis, LANES = 4        netlist       +68.5     0         +7.5       -         -    11,064 cells
+01   First synthesis, LANES = 8        netlist       +6.2      0         +7.5       -         -    14,627 cells
+02   Bank wall, first placement        global route  -247.1    -76.1     +14.5      0         -    25,116
+02   54 % trial floorplan              global route  -194.6    -61.8     +14.6      0         -    25,171
+03   Filter stages retimed, bank wall  placement     -41.8     -9.7      +14.7      -         -    24,472
+===  ================================  ============  ========  ========  =========  ========  ===  ============
