@@ -2,6 +2,9 @@
 # Makefile  monarch_imd implementation flow on ASAP7
 # ----------------------------------------------------------------------------
 
+# The kit's platform, from OpenROAD-flow-scripts as installed
+export FLOW_HOME ?= /opt/orfs/flow
+
 BUILD_DIR ?= build
 LANES     ?= 4
 THREADS   ?= 4
