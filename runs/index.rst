@@ -15,3 +15,5 @@ Run  What                              Stage         WNS (ps)  TNS (ns)  Hold (p
 02   54 % trial floorplan              global route  -194.6    -61.8     +14.6      0         -    25,171
 03   Filter stages retimed, bank wall  placement     -41.8     -9.7      +14.7      -         -    24,472
 ===  ================================  ============  ========  ========  =========  ========  ===  ============
+
+Run 04 records the mutant draw and its survivors, and has no layout figures.
