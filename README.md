@@ -46,8 +46,10 @@ Closed: the full-size RTL, its reference model and the self-checking testbench
 mutants, the four-state Icarus run (`make fourstate`), and the flow through
 placement on the bank-wall floorplan with the slice script, at 909 ps within
 the 5 % allowed before RTL freeze. Open: the items in `signoff/pending`, the
-scan chains, clock trees, routing, the hand-off views and the full sign-off
-run. The RTL is not frozen.
+routed design, the hand-off views and the full sign-off run. The back-end
+stages (scan stitch, clock trees, repair, routing, views) took the pre-retime
+placement through global route in run 05, and have not run on the landed
+RTL. The RTL is not frozen.
 
 The design is 1.8 times the planned 50,000 cells. The filters, residual and
 statistics units and the job and decision storage are larger than the plan's
@@ -70,7 +72,8 @@ It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan and slice checks, and `signoff run --early` on the placed database.
 `make place` builds the placed database in `build/`, which should be a link to
-a folder outside the checkout.
+a folder outside the checkout. A clean `make ci` with 8 threads took 47 minutes,
+most of it synthesis (4 minutes), the power grid (3) and placement (25).
 
 ## Documents
 
