@@ -55,6 +55,47 @@ read_slang --keep-hierarchy --ignore-assertions --no-implicit-memories \
   --threads $threads --top monarch_imd -G LANES=$lanes {*}$files
 hierarchy -check -top monarch_imd
 
+# read_slang packs each unpacked array into one vector, so its flops would be
+# numbered by vector bit (meta_rate[55]) instead of by element and bit
+# (meta_rate[4][7]). The element drivers it creates give each element's bits.
+set element_names [dict create]
+set drivers [split [string trim [tee -q -s result.string select -list */c:\$driver\$*]] "\n"]
+set modules [lsort -unique [lmap driver $drivers {lindex [split $driver /] 0}]]
+foreach module $modules {
+  set path ""
+  regexp {\$monarch_imd\.(.+)$} $module -> path
+  if {$path ne ""} {
+    append path .
+  }
+  set element ""
+  foreach line [split [tee -q -s result.string dump $module/c:\$driver\$*] "\n"] {
+    if {[regexp {^\s*cell \S+ (\S+)$} $line -> cell]} {
+      set element ""
+      regexp {^\$driver\$(.+\])$} $cell -> element
+      continue
+    }
+    if {$element eq "" || ![regexp {^\s*connect \\Q \\(\S+) \[(\d+)(?::(\d+))?\]$} $line -> vector high low]} {
+      continue
+    }
+    set suffix [string range $element [string length $vector] end]
+    if {[string first $vector $element] != 0 || ![regexp {^(\[\d+\])+$} $suffix]} {
+      continue
+    }
+    if {$low eq ""} {
+      set low $high
+    }
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      set name $path$element
+      if {$high > $low} {
+        append name "\[[expr {$bit - $low}]\]"
+      }
+      if {$name ne "$path$vector\[$bit\]"} {
+        dict set element_names "$path$vector\[$bit\]" $name
+      }
+    }
+  }
+}
+
 # Units of the top stay modules until they are counted
 set units [open $out/units.txt w]
 foreach cell [split [string trim [tee -q -s result.string select -list monarch_imd/c:*]] "\n"] {
@@ -73,8 +114,39 @@ close $units
 # State registers keep their RTL names, so FSM recoding is off. The generic
 # ABC pass is skipped and the Liberty mapping below does all of the logic.
 # That gave 40 ps more slack for about 15% more cells.
-synth -top monarch_imd -flatten -nofsm -noabc \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+#
+# This is the synth script written out, so that every optimization runs with
+# -keepdc. Without it, opt_merge joins the fan-out copies that the RTL makes
+# on purpose, and opt_dff and wreduce turn registers with a constant input and
+# no reset into ties. Neither then has a partner in the RTL comparison. The
+# ROM address registers of block_stats stay outside the ROM (-nordff) for the
+# same reason.
+hierarchy -check -top monarch_imd
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -keepdc -fast
+
+hierarchy -check
+check
 
 chformal -remove
 delete t:\$print
@@ -89,7 +161,7 @@ delete t:\$print
 # output port directly after the port and drop its g_lane path.
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
-opt -purge
+opt -keepdc -purge
 
 # LVT flops, about 30 ps faster than RVT on the worst stage at equal count
 dfflibmap -liberty [lindex $seq_libs 1] {*}$dont_use
@@ -151,6 +223,42 @@ opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_R A Y
+
+# ----------------------------------------------------------------------------
+# Array element names
+# ----------------------------------------------------------------------------
+
+# Element flops and nets are renamed only here, after the last mapping step,
+# so the logic stays exactly as mapped. The renames pass through temporary
+# names because a one-bit element array only reorders its own bit names.
+set objects [dict create]
+foreach object [split [string trim [tee -q -s result.string select -list monarch_imd/c:* monarch_imd/w:*]] "\n"] {
+  dict set objects [string range $object [string length monarch_imd/] end] 1
+}
+
+set moves {}
+dict for {vector_bit element_bit} $element_names {
+  foreach {old new} [list ${vector_bit}_reg ${element_bit}_reg $vector_bit $element_bit] {
+    if {[dict exists $objects $old]} {
+      lappend moves $old $new
+    }
+  }
+}
+
+yosys cd monarch_imd
+set index 0
+foreach {old new} $moves {
+  tee -q rename $old \$element_name\$[incr index]
+}
+set index 0
+set renames [open $out/element_names.txt w]
+foreach {old new} $moves {
+  tee -q rename \$element_name\$[incr index] $new
+  puts $renames "$old $new"
+}
+close $renames
+yosys cd ..
+yosys log "Renamed [expr {[llength $moves] / 2}] flops and nets of unpacked arrays after their elements."
 
 # ----------------------------------------------------------------------------
 # Lane register names
