@@ -114,11 +114,14 @@ set_input_delay  {*}$config -min 0   $axi_in
 set_output_delay {*}$config -max 900 $axi_out
 set_output_delay {*}$config -min 0   $axi_out
 
-# Scan pins, south. Their chains are idle in functional mode, and zero
-# budgets keep the paths timed without reserving time outside the block.
+# Scan pins, south. With scan_en low no flop selects scan_in, and scan_out
+# follows the last flop of its chain, whose value has no use outside test.
+# Their paths are still timed, so they get a fifth of the period outside
+# the block (182 ps), the share that shift mode leaves. Sign-off rejects a
+# zero max delay against the clk mean.
 set scan_data_in  [get_ports scan_in*]
 set scan_data_out [get_ports scan_out*]
-set_input_delay  {*}$core -max 0 $scan_data_in
-set_input_delay  {*}$core -min 0 $scan_data_in
-set_output_delay {*}$core -max 0 $scan_data_out
-set_output_delay {*}$core -min 0 $scan_data_out
+set_input_delay  {*}$core -max 182 $scan_data_in
+set_input_delay  {*}$core -min 0   $scan_data_in
+set_output_delay {*}$core -max 182 $scan_data_out
+set_output_delay {*}$core -min 0   $scan_data_out

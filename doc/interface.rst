@@ -23,7 +23,7 @@ Port                Dir    Width  Clock        Description
 ``scan_mode``       in     1                   Test mode, 0 in functional mode
 ``scan_en``         in     1                   Scan shift enable, 0 in functional mode
 ``scan_in``         in     8                   Scan chain inputs
-``scan_out``        out    8                   Scan chain outputs, 0 in functional mode
+``scan_out``        out    8                   Scan chain outputs, last flop of each chain
 ``job_valid``       in     1      ``clk``      Job word valid
 ``job_ready``       out    1      ``clk``      Job word ready
 ``job_data``        in     64     ``clk``      Job word (section 2)

@@ -7,7 +7,6 @@ suppress_message STA 1212
 
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set report      $::env(REPORT)
-set port_limit  30.0
 
 set list_file [open $::env(LIB_DIR)/$corner.list]
 foreach lib [split [string trim [read $list_file]] "\n"] {
@@ -46,7 +45,6 @@ puts $channel ""
 puts $channel [format "%-8s %9s %9s %9s %9s %9s" clock registers min_ps mean_ps max_ps skew_ps]
 
 set means {}
-set failures {}
 foreach clock {clk cfg_clk} {
   set times {}
   dict for {pin corners} [dict get $arrivals $clock] {
@@ -89,10 +87,11 @@ foreach port $outputs {
   }
 }
 
+# Sign-off's clocks check judges these offsets, so they are only listed here
 set channel [open $report a]
-puts $channel "\nregisters at the ports, offset from their clock's mean (limit $port_limit ps)\n"
+puts $channel "\nregisters at the ports, offset from their clock's mean\n"
 puts $channel [format "%-8s %9s %11s %11s" clock registers earliest_ps latest_ps]
-set worst {}
+set furthest {}
 foreach clock {clk cfg_clk} {
   set offsets {}
   dict for {pin corners} [dict get $arrivals $clock] {
@@ -102,32 +101,22 @@ foreach clock {clk cfg_clk} {
     }
     set offset [expr {[picoseconds [lindex [dict values $corners] 0]] - [dict get $means $clock]}]
     lappend offsets $offset
-    if {abs($offset) > $port_limit} {
-      lappend worst [list $offset $clock $name [dict get $port_pins $name]]
-    }
+    lappend furthest [list [expr {abs($offset)}] $offset $clock $name [dict get $port_pins $name]]
   }
   if {[llength $offsets] == 0} {
-    lappend failures "$clock: no port registers found"
+    puts $channel [format "%-8s %9d %11s %11s" $clock 0 - -]
     continue
   }
   puts $channel [format "%-8s %9d %11.1f %11.1f" $clock [llength $offsets] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
-foreach entry [lsort -real -decreasing -index 0 [lmap item $worst {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]] {
-  lassign $entry offset clock pin port
-  lappend failures [format "%s %s (%s) is %.1f ps off the mean" $clock $pin $port $offset]
-}
 
+# Ten furthest from the mean
 puts $channel ""
-foreach failure [lrange $failures 0 29] {
-  puts $channel "VIOLATION  $failure"
+puts $channel [format "%-8s %9s  %-44s %s" clock offset_ps register port]
+foreach entry [lrange [lsort -real -decreasing -index 0 $furthest] 0 9] {
+  lassign $entry size offset clock pin port
+  puts $channel [format "%-8s %9.1f  %-44s %s" $clock $offset $pin $port]
 }
-if {[llength $failures] > 30} {
-  puts $channel "VIOLATION  [expr {[llength $failures] - 30}] more"
-}
-puts $channel [expr {[llength $failures] ? "FAIL  [llength $failures] violations" : "PASS  port registers within $port_limit ps"}]
 close $channel
 puts [exec cat $report]
-if {[llength $failures]} {
-  exit 1
-}

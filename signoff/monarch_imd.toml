@@ -41,13 +41,15 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The scan pins are held still in functional mode, and the SDC gives them
-# zero delay against the clk mean only so that they are constrained
+# In functional mode no flop selects scan_in and scan_out has no use, but
+# their paths are timed and a max delay must lie above 0 against the clk
+# mean. They get a fifth of the clk period outside the block, the share
+# that shift mode leaves.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.182]
+output_ns = [0.0, 0.182]
 
 # Shift mode has no locked budgets; the tester's pins get 1 ns each way
 [[timing.port]]
