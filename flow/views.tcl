@@ -28,30 +28,38 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
 
-# The views are timed without the SDC's input drivers, since
-# write_timing_model would count the driving cell into every arc.
-proc read_view_sdc {mode} {
-  global view_dir
-  set source [open constraints/monarch_imd_$mode.sdc]
-  set copy_name $view_dir/.monarch_imd_${mode}_nodrive.sdc
-  set copy [open $copy_name w]
-  foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-      puts $copy $line
-    }
-  }
-  close $source
-  close $copy
-  read_sdc $copy_name
-  file delete $copy_name
-}
-
 # ----------------------------------------------------------------------------
 # Abstract and netlist, or the constraints of one mode
 # ----------------------------------------------------------------------------
 
+# The abstract obstructs every occupied layer over the whole die. On M9 the
+# block holds only its supply straps, which are the pins the SoC grid lands
+# on, so the M9 obstruction is dropped to leave those straps open to it.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/monarch_imd.lef
+  set supply_layer M9
+  set bloated $view_dir/monarch_imd_bloated.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+
+  set source [open $bloated]
+  set abstract [open $view_dir/monarch_imd.lef w]
+  set section ""
+  set layer   ""
+  foreach line [split [string trimright [read $source] "\n"] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS   { set section OBS }
+      LAYER { set layer [lindex $words 1] }
+      END   { if {$section eq "OBS" && [llength $words] == 1} { set section "" } }
+    }
+    if {$section eq "OBS" && $layer eq $supply_layer && [lindex $words 0] in {LAYER RECT POLYGON}} {
+      continue
+    }
+    puts $abstract $line
+  }
+  close $source
+  close $abstract
+  file delete $bloated
+
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $view_dir/monarch_imd.v
   exit
 }
@@ -75,7 +83,34 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/monarch_imd_$view.spef
 read_spef $view_dir/monarch_imd_$view.spef
 
-read_view_sdc func
+# write_timing_model counts an input's driving cell into every arc, so the
+# model is timed from a copy of the func SDC without set_driving_cell. The
+# copy is kept per corner beside the views; write_sdc then shows that no
+# driver was left, sourced files included.
+set model_sdc_dir $view_dir/model_sdc
+file mkdir $model_sdc_dir
+set source [open constraints/monarch_imd_func.sdc]
+set model_sdc $model_sdc_dir/monarch_imd_func_$view.sdc
+set copy [open $model_sdc w]
+foreach line [split [string map [list "\\\n" " "] [read $source]] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $model_sdc
+
+set written_sdc $model_sdc_dir/monarch_imd_func_${view}_read.sdc
+write_sdc -no_timestamp $written_sdc
+set written [open $written_sdc]
+set drivers [regexp -all -line {^\s*set_driving_cell} [read $written]]
+close $written
+if {$drivers} {
+  puts "Error: $drivers set_driving_cell commands remain in $written_sdc"
+  exit 1
+}
+
 write_timing_model -library_name monarch_imd_$view -cell_name monarch_imd \
   $view_dir/monarch_imd_$view.lib
 report_worst_slack -max -digits 1
