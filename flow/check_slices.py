@@ -5,6 +5,7 @@
 import csv
 import os
 import re
+import runpy
 import sys
 
 from openroad import Design, Tech
@@ -22,8 +23,65 @@ def exit_failure():
     os._exit(1)
 
 
-if len(sys.argv) != 3:
-    print("usage: check_slices.py DATABASE POSITIONS_CSV", file=sys.stderr)
+USAGE = """usage: openroad -python flow/check_slices.py DATABASE POSITIONS_CSV
+       openroad -python flow/check_slices.py --place IN_DATABASE OUT_DATABASE POSITIONS_CSV
+
+The first form checks every lane register of DATABASE against the positions
+written by the slice script. The second runs flow/slice.py on IN_DATABASE, a
+database with rows, power grid and keep-out but no placed cells, and writes
+OUT_DATABASE with the lane registers fixed and their positions in POSITIONS_CSV.
+Slice settings come from the environment, else from flow/config.mk and the
+Makefile: """
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SLICE_SCRIPT = os.path.join(ROOT, "flow/slice.py")
+
+# The settings are those the slice script reads, so the list follows it.
+with open(SLICE_SCRIPT) as handle:
+    SLICE_SETTINGS = list(dict.fromkeys(re.findall(r'env\["(\w+)"\]', handle.read())))
+
+if len(sys.argv) == 2 and sys.argv[1] in ("-h", "--help"):
+    print(USAGE + " ".join(SLICE_SETTINGS) + ".")
+    sys.stdout.flush()
+    os._exit(0)
+
+# ----------------------------------------------------------------------------
+# Slice placement on its own
+# ----------------------------------------------------------------------------
+
+if len(sys.argv) == 5 and sys.argv[1] == "--place":
+    defaults = {}
+    for makefile in ("flow/config.mk", "Makefile"):
+        with open(os.path.join(ROOT, makefile)) as handle:
+            for line in handle:
+                match = re.match(r"^(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+                if match and match.group(1) in SLICE_SETTINGS:
+                    defaults.setdefault(match.group(1), match.group(2))
+    for name in SLICE_SETTINGS:
+        if name not in os.environ:
+            if name not in defaults:
+                print(f"FAIL  no value for {name}")
+                exit_failure()
+            if "$" in defaults[name]:
+                print(f"FAIL  {name} = {defaults[name]} needs make to expand it")
+                exit_failure()
+            os.environ[name] = defaults[name]
+        print(f"{name:<16} {os.environ[name]}")
+    sys.stdout.flush()
+    if not os.path.isfile(sys.argv[2]):
+        print(f"FAIL  missing file {sys.argv[2]}")
+        exit_failure()
+    sys.argv = [SLICE_SCRIPT] + sys.argv[2:5]
+    runpy.run_path(sys.argv[0], run_name="__main__")
+    sys.stdout.flush()
+    os._exit(0)
+
+# ----------------------------------------------------------------------------
+# Check against the scripted positions
+# ----------------------------------------------------------------------------
+
+if len(sys.argv) != 3 or sys.argv[1].startswith("-"):
+    print(USAGE + " ".join(SLICE_SETTINGS) + ".", file=sys.stderr)
     exit_failure()
 odb_file, positions_csv = sys.argv[1:3]
 for path in (odb_file, positions_csv):
