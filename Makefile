@@ -91,7 +91,7 @@ synth: $(BUILD_DIR)/synth/monarch_imd.v
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_SETTINGS = FLOORPLAN DESIGN_NAME TECH_LEF SC_LEFS MACRO_LEFS PLACE_SITE ASPECT_RATIO \
-  CORE_MARGIN MACRO_HALO BANK_GAP TILE_STRIP SOURCE_BANK_X SOURCE_ORIENT BANK_ORIENT TRIAL_UTIL \
+  CORE_MARGIN MACRO_HALO BANK_GAP TILE_STRIP SOURCE_BANK_GAP SLICE_WALL_GAP SLICE_SPAN SOURCE_ORIENT BANK_ORIENT TRIAL_UTIL \
   KEEPOUT_SIZE KEEPOUT_HALO KEEPOUT_X KEEPOUT_Y KEEPOUT_LAYERS MIN_ROW_WIDTH PIN_LAYER_H \
   PIN_LAYER_V PIN_LENGTH TAP_CELL TAP_DISTANCE SCAN_FLOP
 
@@ -114,7 +114,7 @@ $(STAGE_DIR)/3_pdn.odb: $(HASH_DIR)/pdn.sha
 	IN_ODB=$(STAGE_DIR)/2_scan.odb OUT_ODB=$@ $(TIMED) $(OPENROAD) $(PDN_TCL) 2>&1 | tee $(LOG_DIR)/3_pdn.log
 
 $(HASH_DIR)/slice.sha: $(STAGE_DIR)/3_pdn.odb FORCE
-	$(call stage_hash,$< flow/slice.py,LANES SLICE_X_WEST SLICE_X_EAST SLICE_BANDS SLICE_WORD_BITS MACRO_HALO)
+	$(call stage_hash,$< flow/slice.py,LANES SLICE_WALL_GAP SLICE_SPAN SLICE_BANDS SLICE_WORD_BITS MACRO_HALO)
 
 $(STAGE_DIR)/4_slice.odb $(STAGE_DIR)/slice_positions.csv &: $(HASH_DIR)/slice.sha
 	$(TIMED) $(OPENROAD_PY) flow/slice.py $(STAGE_DIR)/3_pdn.odb $(STAGE_DIR)/4_slice.odb \
@@ -127,7 +127,7 @@ floorplan: $(STAGE_DIR)/1_floorplan.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_MODE DONT_USE_CELLS SET_RC_TCL
+PLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER MACRO_HALO GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_MODE DONT_USE_CELLS SET_RC_TCL
 
 $(HASH_DIR)/place.sha: $(STAGE_DIR)/4_slice.odb $(LIB_DIR)/slow.list FORCE
 	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/place.tcl flow/read_libs.tcl,$(PLACE_SETTINGS))
@@ -168,7 +168,7 @@ groute: $(STAGE_DIR)/7_groute.odb
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-slices check-design ci-flow
+.PHONY: check-floorplan check-slices check-design
 
 CHECK_FLOORPLAN = $(OPENROAD_PY) flow/check_floorplan.py $(STAGE_DIR)/6_place.odb 2>&1 \
   | tee $(REPORT_DIR)/check_floorplan.rpt
@@ -187,14 +187,6 @@ check-slices: $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/slice_positions.csv
 check-design: $(STAGE_DIR)/6_place.odb $(LIB_DIR)/slow.list
 	status=0; $(CHECK_DESIGN); exit $$status
 
-# Every check runs, and the target fails if any of them failed.
-ci-flow: $(STAGE_DIR)/6_place.odb $(LIB_DIR)/slow.list
-	status=0; \
-	$(CHECK_FLOORPLAN) || status=1; \
-	$(CHECK_SLICES) || status=1; \
-	$(CHECK_DESIGN); \
-	exit $$status
-
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
@@ -208,7 +200,9 @@ ci-flow: $(STAGE_DIR)/6_place.odb $(LIB_DIR)/slow.list
 SIGNOFF_CONFIG = signoff/monarch_imd.toml
 SIGNOFF_CORES ?= $(THREADS)
 
-.PHONY: ci ci-model ci-function ci-early fourstate
+.PHONY: ci ci-model fourstate model-latency ci-function ci-flow ci-floorplan ci-slices ci-design-func ci-design-shift ci-early
+
+# Model, benches and mutants
 
 ci-model:
 	python3 -m unittest discover -s model/tests -t .
@@ -218,14 +212,42 @@ ci-model:
 fourstate:
 	bash tests/fourstate/run.sh
 
+# Model unit latency on every evaluation of the workload, and a run with too
+# short a budget that must fail
+model-latency:
+	bash tb/run_model_latency.sh $(BUILD_DIR)/model_latency
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/function
 
-ci-early: $(STAGE_DIR)/6_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(BUILD_DIR)/signoff/early
+# Flow through placement
 
-ci: ci-model fourstate ci-function ci-flow ci-early
+# Global placement is about nine tenths of the place session, and its
+# unlegalized cells would break the halo rules of the floorplan check and the
+# rail connections of the design check, so CI reads the legalized 6_place.odb.
+CI_ODB = $(STAGE_DIR)/6_place.odb
+
+ci-floorplan: $(CI_ODB)
+	$(OPENROAD_PY) flow/check_floorplan.py $(CI_ODB) 2>&1 | tee $(REPORT_DIR)/check_floorplan.rpt
+
+ci-slices: $(CI_ODB) $(STAGE_DIR)/slice_positions.csv
+	$(OPENROAD_PY) flow/check_slices.py $(CI_ODB) $(STAGE_DIR)/slice_positions.csv 2>&1 \
+	  | tee $(REPORT_DIR)/check_slices.rpt
+
+# Both modes run at once, so each writes its grid reports to a folder of its own.
+ci-design-func ci-design-shift: ci-design-%: $(CI_ODB) $(LIB_DIR)/slow.list
+	@mkdir -p $(REPORT_DIR)/design_$*
+	IN_ODB=$(CI_ODB) MODE=$* REPORT_DIR=$(REPORT_DIR)/design_$* $(OPENROAD) flow/check_design.tcl 2>&1 \
+	  | tee $(REPORT_DIR)/check_design_$*.rpt
+
+ci-flow: ci-floorplan check-floorplan-cases ci-slices ci-design-func ci-design-shift
+
+ci-early: $(CI_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(CI_ODB) -D stage=6_place --out $(BUILD_DIR)/signoff/early
+
+# The parts are independent, and .ci/run starts them together with make -j.
+ci: ci-model fourstate model-latency ci-function ci-flow ci-early
 
 # ----------------------------------------------------------------------------
 # Housekeeping

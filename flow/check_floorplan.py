@@ -56,13 +56,19 @@ def grown(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
+def abutting(a, b):
+    side_by_side = (a[2] == b[0] or b[2] == a[0]) and a[1] < b[3] and b[1] < a[3]
+    stacked = (a[3] == b[1] or b[3] == a[1]) and a[0] < b[2] and b[0] < a[2]
+    return side_by_side or stacked
+
+
 def exit_failure():
     sys.stdout.flush()
     os._exit(1)
 
 
-if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
-    print("FAIL  usage: check_floorplan.py PLACED_ODB (file missing)")
+if len(sys.argv) not in (2, 3) or not all(os.path.isfile(path) for path in sys.argv[1:]):
+    print("FAIL  usage: check_floorplan.py PLACED_ODB [FIRST_PLACEMENT_ODB] (file missing)")
     exit_failure()
 
 tech = Tech()
@@ -85,6 +91,7 @@ die = box_of(block.getDieArea())
 core = box_of(block.getCoreArea())
 die_width, die_height = die[2] - die[0], die[3] - die[1]
 halo = um(float(env["MACRO_HALO"]))
+row_height = next(iter(block.getRows())).getSite().getHeight()
 # Filler and decap cells of the finished layout count as free area
 FILL_PREFIXES = ("FILLER", "DECAP")
 insts = [inst for inst in block.getInsts() if not inst.getMaster().getName().startswith(FILL_PREFIXES)]
@@ -94,14 +101,34 @@ std_cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 # Utilization
 # ----------------------------------------------------------------------------
 
-core_area = (core[2] - core[0]) * (core[3] - core[1])
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
-utilization = cell_area / core_area
+# The outline is judged by the starting utilization: cells, taps and SRAMs
+# at the first placement over the core. Trees and repair add to it later,
+# so a later database is judged against its own first placement, given as
+# the second argument, and its own figure is reported.
+def utilization_of(placed):
+    cells = [inst for inst in placed.getInsts() if not inst.getMaster().getName().startswith(FILL_PREFIXES)]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    outline = box_of(placed.getCoreArea())
+    return area, (outline[2] - outline[0]) * (outline[3] - outline[1])
+
+
+cell_area, core_area = utilization_of(block)
+notes.append(f"utilization {cell_area / core_area:.1%} of this database (cells and SRAMs "
+             f"{to_um(to_um(cell_area)):.0f} um2 over core {to_um(to_um(core_area)):.0f} um2)")
+if len(sys.argv) == 3:
+    first = Design(tech)
+    first.readDb(sys.argv[2])
+    start_area, start_core = utilization_of(first.getBlock())
+    if start_core != core_area:
+        violation("the first placement's core differs from this database's")
+else:
+    start_area, start_core = cell_area, core_area
+utilization = start_area / start_core
 low, high = float(env["UTIL_MIN"]), float(env["UTIL_MAX"])
-notes.append(f"utilization {utilization:.1%} (cells and SRAMs {to_um(to_um(cell_area)):.0f} um2 "
-             f"over core {to_um(to_um(core_area)):.0f} um2), allowed {low:.0%} to {high:.0%}")
+notes.append(f"starting utilization {utilization:.2%} ({to_um(to_um(start_area)):.0f} um2), "
+             f"allowed {low:.1%} to {high:.1%}")
 if not low <= utilization <= high:
-    violation(f"utilization {utilization:.1%} outside {low:.0%} to {high:.0%}")
+    violation(f"starting utilization {utilization:.2%} outside {low:.1%} to {high:.1%}")
 unplaced = [inst for inst in insts if not inst.isPlaced()]
 if unplaced:
     violation(f"{len(unplaced)} instances unplaced, first {plain(unplaced[0].getName())}")
@@ -231,25 +258,50 @@ for name, inst in sorted(macros.items()):
         if (shape.yMin() + shape.yMax()) // 2 not in h_tracks:
             violation(f"{name}/{pin.getMTerm().getName()} is off the {h_layer} tracks")
             break
-    keep_clear = grown(box, halo)
+    # The halo is a standard-cell keep-out, so two banks may abut and share
+    # it. Any other gap must hold both halos, or it would be a slot that
+    # no cell can use.
     for other_name, other in macros.items():
-        if other_name != name and overlaps(keep_clear, grown(box_of(other.getBBox()), halo)):
-            violation(f"{name} and {other_name} are closer than two halos")
-    if box[3] == core[3]:
+        other_box = box_of(other.getBBox())
+        if other_name == name:
+            continue
+        if overlaps(box, other_box):
+            violation(f"{name} overlaps {other_name}")
+        elif overlaps(grown(box, halo), grown(other_box, halo)) and not abutting(box, other_box):
+            violation(f"{name} and {other_name} neither abut nor stand two halos apart")
+    if 0 <= core[3] - box[3] < row_height:
         wall_edges["north"].append(name)
-    if box[1] == core[1]:
+    if 0 <= box[1] - core[1] < row_height:
         wall_edges["south"].append(name)
 
+# Every bank keeps a halo free of cells and rows
 macro_boxes = [grown(box_of(inst.getBBox()), halo) for inst in macros.values()]
 for inst in std_cells:
     if inst.isPlaced() and any(overlaps(box_of(inst.getBBox()), box) for box in macro_boxes):
         violation(f"{plain(inst.getName())} lies in an SRAM halo")
+for row in block.getRows():
+    if any(overlaps(box_of(row.getBBox()), box) for box in macro_boxes):
+        violation(f"row {row.getName()} runs into an SRAM halo")
 
+# The wall is two banks high: each column's banks abut, and each row lies
+# against its core edge within the row grid's remainder.
 if env["FLOORPLAN"] == "wall":
     for row_name, banks in (("north", BANKS[:4]), ("south", BANKS[4:])):
         for name in banks:
             if name in macros and name not in wall_edges[row_name]:
-                violation(f"{name} is not flush with the core's {row_name} edge")
+                violation(f"{name} is not within a row of the core's {row_name} edge")
+    for north, south in zip(BANKS[:4], BANKS[4:]):
+        if north in macros and south in macros:
+            if macros[north].getBBox().yMin() != macros[south].getBBox().yMax():
+                violation(f"{north} does not abut {south}")
+
+    # The reference banks' read data are captured east of the wall
+    wall_west = min(box_of(macros[name].getBBox())[0] for name in BANKS if name in macros)
+    west = [plain(inst.getName()) for inst in std_cells
+            if "capture" in inst.getName() and inst.getName().startswith("u_ref_")
+            and inst.isPlaced() and inst.getBBox().xMin() < wall_west]
+    if west:
+        violation(f"{len(west)} reference capture registers west of the wall, first {west[0]}")
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -30,11 +30,11 @@ export SET_RC_TCL             = $(PLATFORM_DIR)/setRC.tcl
 export FLOORPLAN             ?= wall
 export PLACE_SITE             = asap7sc7p5t
 export ASPECT_RATIO           = 1.6
-export CORE_MARGIN            = 2.16
+export CORE_MARGIN            = 1.08
 export MACRO_HALO             = 2.0
 export BANK_GAP               = 4.0
 export TILE_STRIP             = 8.0
-export SOURCE_BANK_X          = 197.0
+export SOURCE_BANK_GAP        = 12.0
 export SOURCE_ORIENT          = R0
 export TRIAL_UTIL             = 0.54
 
@@ -59,8 +59,8 @@ export UTIL_MIN               = 0.50
 export UTIL_MAX               = 0.70
 else
 export BANK_ORIENT            = MY MY MY MY MY MY MY MY
-export UTIL_MIN               = 0.30
-export UTIL_MAX               = 0.65
+export UTIL_MIN               = 0.535
+export UTIL_MAX               = 0.545
 endif
 
 # ----------------------------------------------------------------------------
@@ -73,8 +73,8 @@ export PDN_TCL                = flow/pdn.tcl
 # Lane slices
 # ----------------------------------------------------------------------------
 
-export SLICE_X_WEST           = 100.0
-export SLICE_X_EAST           = 185.0
+export SLICE_WALL_GAP         = 11.0
+export SLICE_SPAN             = 85.0
 export SLICE_BANDS            = 8
 export SLICE_WORD_BITS        = product:16 history:8 column:8 square:16
 export SLICE_TOLERANCE_SITES  = 2
@@ -84,6 +84,7 @@ export SLICE_TOLERANCE_SITES  = 2
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+export PORT_BUFFER            = BUFx4_ASAP7_75t_R
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_MODE             = func

@@ -109,9 +109,11 @@ vertical_pitch = vertical_layer.getPitch()
 y_grid = lcm(row_height, horizontal_pitch)
 x_grid = lcm(lcm(site_width, vertical_pitch), db_tech.findLayer("M1").getPitch())
 
+# The margin only needs whole rows and sites; the banks are put on the pin
+# layer's tracks on their own, and the die width stays on the x grid.
 margin = um(number("CORE_MARGIN"))
-if margin % y_grid or margin % x_grid:
-    fail(f"CORE_MARGIN {number('CORE_MARGIN')} um is off the {to_um(y_grid)} um grid")
+if margin % row_height or margin % site_width:
+    fail(f"CORE_MARGIN {number('CORE_MARGIN')} um is not a whole number of rows and sites")
 
 halo = um(number("MACRO_HALO"))
 bank_gap = um(number("BANK_GAP"))
@@ -141,11 +143,13 @@ macro_area = len(macros) * macro_width * macro_height
 print(f"  cells {to_um(to_um(std_area)):.0f} um2 with scan flops, SRAM {to_um(to_um(macro_area)):.0f} um2")
 
 if variant == "wall":
-    needed = 2 * macro_height + bank_gap
+    # Each column's two banks abut, so the core is two banks high, rounded
+    # up to whole rows.
+    needed = 2 * macro_height
     rows = math.ceil(needed / row_height)
-    core_height = ceil_to(rows * row_height, y_grid)
-    print(f"  core height: 2 x {to_um(macro_height):.0f} + {to_um(bank_gap):.0f} = {to_um(needed):.2f} um, "
-          f"{rows} rows, {core_height // row_height} rows = {to_um(core_height):.2f} um on the track grid")
+    core_height = rows * row_height
+    print(f"  core height: 2 x {to_um(macro_height):.0f} = {to_um(needed):.2f} um, "
+          f"{rows} rows = {to_um(core_height):.2f} um")
 elif variant == "trial":
     utilization = number("TRIAL_UTIL")
     core_area = (std_area + macro_area) / utilization
@@ -196,6 +200,10 @@ def on_track(y):
     return y - ((y - y_residue) % track_step)
 
 
+def on_track_above(y):
+    return on_track(y + track_step - 1)
+
+
 def place(name, x, y, orient):
     inst = macros[name]
     if (y - y_residue) % track_step:
@@ -222,10 +230,10 @@ keepout_halo_box = keepout.grown(keepout_halo)
 if variant == "wall":
     wall_x = floor_to(core.x0 + um(number("TILE_STRIP")), site_width, core.x0)
     column_pitch = macro_width + bank_gap
-    north_y = on_track(core.y1 - macro_height)
-    south_y = on_track(core.y0)
-    if north_y + macro_height != core.y1 or south_y != core.y0:
-        fail("bank rows are not flush with the core edges")
+    south_y = on_track_above(core.y0)
+    north_y = south_y + macro_height
+    if north_y + macro_height > core.y1:
+        fail("the two bank rows do not fit the core on the pin tracks")
     for k in range(4):
         x = wall_x + k * column_pitch
         place(BANKS[k], x, north_y, bank_orient[k])
@@ -235,7 +243,10 @@ if variant == "wall":
     print(f"  wall x {to_um(wall_x):.3f} to {to_um(wall_east):.3f} um, "
           f"gap between rows {to_um(north_y - south_y - macro_height):.2f} um")
 
-    source_x = um(number("SOURCE_BANK_X"))
+    # The source bank sits a fixed step east of the lane span, which starts a
+    # fixed step east of the wall.
+    lane_east = wall_east + um(number("SLICE_WALL_GAP")) + um(number("SLICE_SPAN"))
+    source_x = floor_to(lane_east + um(number("SOURCE_BANK_GAP")), site_width, core.x0)
     source_y = on_track(core.y0 + (core_height - macro_height) // 2)
     place(SOURCE_BANK, source_x, source_y, source_orient)
 else:

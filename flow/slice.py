@@ -91,10 +91,12 @@ for lane in range(lanes):
 # Slice region
 # ----------------------------------------------------------------------------
 
-west = um(float(env["SLICE_X_WEST"]))
-east = um(float(env["SLICE_X_EAST"]))
-bottom, top = core_y0, core_y1
 halo = um(float(env["MACRO_HALO"]))
+wall_east = max(inst.getBBox().xMax() for inst in block.getInsts()
+                if inst.getMaster().isBlock() and "u_ref_" in inst.getName())
+west = wall_east + um(float(env["SLICE_WALL_GAP"]))
+east = west + um(float(env["SLICE_SPAN"]))
+bottom, top = core_y0, core_y1
 for inst in block.getInsts():
     if not inst.getMaster().isBlock():
         continue

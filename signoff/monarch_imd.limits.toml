@@ -80,3 +80,14 @@ max    = 256
 [[goal]]
 figure = "bench_superblock_cycles" # all-8x8 superblock, every candidate, with its window load: 4K30 per instance
 max    = 35948
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 54 % starting utilization: 24,472 um2 of cells and SRAMs at the frozen
+# netlist's first placement need a 45,319 um2 core, which a 1.6:1 die with a
+# 2.16 um core margin encloses in 47,230 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 47230
