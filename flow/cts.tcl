@@ -45,12 +45,42 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on leaf nets
+# SRAM clock pins on leaf buffers of their own
 # ----------------------------------------------------------------------------
 
+proc is_tree_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc driver_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    return "NULL"
+  }
+  set input [[$driver getInst] findITerm A]
+  return [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+}
+
+proc new_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if {$input_net ne ""} {
+    [$inst findITerm A] connect $input_net
+  }
+  return $net
+}
+
 # A leaf net is one driven by a tree buffer whose loads are register clock
-# pins. Each SRAM takes the ungated leaf whose driver is nearest its clock
-# pin.
+# pins. Each SRAM takes a buffer of its own beside the ungated leaf driver
+# nearest its clock pin, fed from that driver's input. A leaf that drove the
+# SRAMs' long wires into the wall gaps as well as its registers gave those
+# registers 66.3 ps of clock slew at TT against 60 (run 06).
 proc leaf_drivers {root_name} {
   set block [ord::get_db_block]
   set drivers {}
@@ -100,6 +130,8 @@ proc clock_root_of {net} {
   return ""
 }
 
+set sram_master [[ord::get_db] findMaster $tree_buffer]
+set sram_buffers [dict create]
 set leaves {}
 foreach entry $macro_clocks {
   lassign $entry inst root_name
@@ -121,9 +153,16 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "no leaf of $root_name for [$inst getName]"
   }
-  $pin connect $best
-  puts [format "cts: %-40s on %-24s %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+  set leaf_input [driver_input_net $best]
+  if {$leaf_input eq "NULL"} {
+    error "leaf [$best getName] has no tree buffer driving it"
+  }
+  set sram_buffer clkbuf_sram_[llength [dict keys $sram_buffers]]
+  set sram_net [new_buffer $sram_buffer $sram_master {*}[[[$best getFirstOutput] getInst] getLocation] $leaf_input]
+  $pin connect $sram_net
+  dict set sram_buffers $sram_buffer [$inst getName]
+  puts [format "cts: %-40s on %-18s beside the driver of %-24s %.1f um away" [$inst getName] \
+    $sram_buffer [$best getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -144,34 +183,6 @@ estimate_parasitics -placement
 # then lands more than CTS_MATCH_PS early, delay cells between the tap and
 # the root make up the difference.
 set strip_leaf_sinks 24
-
-proc is_tree_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master]}]
-}
-
-proc driver_input_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
-    return "NULL"
-  }
-  set input [[$driver getInst] findITerm A]
-  return [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-}
-
-proc new_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  if {$input_net ne ""} {
-    [$inst findITerm A] connect $input_net
-  }
-  return $net
-}
 
 # Mean latency of the strip's register clock pins less that of all clk
 # registers at func_ss, in ps

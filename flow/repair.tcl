@@ -29,11 +29,10 @@ proc repair_session {step mode in_odb out_odb} {
   report_tns -digits 1
 
   if {$step eq "setup"} {
-    # scan_en is a constant in func mode, so placement left its net of some
-    # 8,800 loads unbuffered. It is buffered here, in shift mode.
-    if {$mode eq "shift"} {
-      repair_design
-    }
+    # Slew and load come first in both modes: the scan links made after
+    # placement have not been repaired yet, and scan_en, a constant in func
+    # mode, reaches some 8,800 loads that only shift mode buffers.
+    repair_design
     repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
       -max_iterations $::env(SETUP_ITERATIONS) -verbose
   } else {

@@ -160,10 +160,16 @@ report_tns -digits 1
 # keep-out, so setup at SS and hold at SS and FF are repaired again in func
 # mode, and the new cells are routed incrementally. Shift mode has its 5 ns
 # period and its hold repair from the tree stage.
+#
+# Extraction after detailed routing read setup 16.2 ps and hold 4.6 ps worse
+# than this stage's estimate, and slew up to 392 ps against the 320-ps limit
+# (run 06), so the repair here keeps margins of ROUTE_SETUP_MARGIN_PS,
+# ROUTE_HOLD_MARGIN_PS and ROUTE_SLEW_MARGIN percent.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) \
+  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_ITERATIONS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect

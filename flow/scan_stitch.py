@@ -19,6 +19,7 @@ LOCKUP_NAME = "scan_lockup_cfg"
 CONFIG_CLOCK = "cfg_clk"
 CORE_CLOCK = "clk"
 CLOCK_INPUTS = ("A", "CLK")
+PORT_BUFFER = "BUFx4_ASAP7_75t_R"
 
 
 def fail(message):
@@ -83,6 +84,33 @@ def qn_net(block, flop):
     return iterm.getNet()
 
 
+def buffer_port(block, master, port, name):
+    """A buffer at the port's pin, between the port and the chain."""
+    net = port.getNet()
+    buffer = odb.dbInst.create(block, master, name)
+    inner = odb.dbNet.create(block, f"{name}_net")
+    if port.getIoType() == "INPUT":
+        for iterm in list(net.getITerms()):
+            iterm.connect(inner)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("Y").connect(inner)
+    else:
+        port.disconnect()
+        port.connect(inner)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("Y").connect(inner)
+    found, x, y = port.getFirstPinLocation()
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+
+    # No later global_connect reaches a dont_touch cell
+    for iterm in buffer.getITerms():
+        supply = {"POWER": "VDD", "GROUND": "VSS"}.get(iterm.getSigType())
+        if supply:
+            iterm.connect(block.findNet(supply))
+    buffer.setDoNotTouch(True)
+
+
 def port_net(block, name):
     port = block.findBTerm(name)
     if port is None:
@@ -133,8 +161,20 @@ if not config or len(core) < CHAINS:
 # Chains are vertical stripes of the clk flops, west to east. The cfg_clk
 # flops head the chain whose stripe holds their centroid, which takes that
 # many fewer clk flops.
+#
+# The flops west of the bank wall come first, so that they fill the first
+# chain and only that chain crosses the wall, once. Stripes ordered by x
+# alone put flops from both sides in one row of a serpentine, and every such
+# row crossed the wall (44 slew misses at SS in run 06).
+wall_x = min(inst.getBBox().xMin() for inst in block.getInsts() if inst.getMaster().isBlock())
+
+
+def west_of_wall(flop):
+    return center(flop)[0] < wall_x
+
+
 sizes = [total // CHAINS + (1 if index < total % CHAINS else 0) for index in range(CHAINS)]
-core.sort(key=lambda flop: (center(flop)[0], flop.getName()))
+core.sort(key=lambda flop: (not west_of_wall(flop), center(flop)[0], flop.getName()))
 config_x = sum(center(flop)[0] for flop in config) / len(config)
 config_chain = min(CHAINS - 1, sum(1 for flop in core if center(flop)[0] < config_x) * CHAINS // len(core))
 sizes_core = list(sizes)
@@ -163,7 +203,9 @@ for index, stripe in enumerate(stripes):
     for flop in stripe:
         qn_net(block, flop)
 
-    order = u_turn(stripe)
+    west = [flop for flop in stripe if west_of_wall(flop)]
+    east = [flop for flop in stripe if not west_of_wall(flop)]
+    order = serpentine(west, True) + u_turn(east)
     if index == config_chain:
         config_order = serpentine(config, True)
         for flop in config_order:
@@ -190,6 +232,18 @@ for index, stripe in enumerate(stripes):
 
 if block.findNet("scan_si_tie") is not None:
     fail("the shared SI tie still has loads")
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_master = db.findMaster(PORT_BUFFER)
+if buffer_master is None:
+    fail(f"{PORT_BUFFER} not in the libraries")
+for index in range(CHAINS):
+    buffer_port(block, buffer_master, block.findBTerm(f"scan_in[{index}]"), f"scan_in_buffer_{index}")
+    buffer_port(block, buffer_master, block.findBTerm(f"scan_out[{index}]"), f"scan_out_buffer_{index}")
+print(f"scan_stitch: {2 * CHAINS} scan port buffers of {PORT_BUFFER}")
 
 # ----------------------------------------------------------------------------
 # Legalize and save

@@ -19,6 +19,11 @@ export SETUP_REPAIR_TNS ?= 0
 # Port registers further than this from their clock's mean move leaf (ps)
 export PORT_MATCH_PS    ?= 20
 
+# Repair at global route, with margins for extraction (ps, percent)
+export ROUTE_SETUP_MARGIN_PS ?= 20
+export ROUTE_HOLD_MARGIN_PS  ?= 15
+export ROUTE_SLEW_MARGIN     ?= 15
+
 # Detailed route
 export DROUTE_END_ITER  ?= 64
 export ROUTE_THREADS    ?= 12
@@ -86,7 +91,8 @@ cts: $(STAGE_DIR)/8_cts.odb
 # ----------------------------------------------------------------------------
 
 ROUTE_SETTINGS  = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
-  PORT_MATCH_PS SETUP_ITERATIONS SETUP_REPAIR_TNS HOLD_MARGIN_PS DONT_USE_CELLS SET_RC_TCL
+  PORT_MATCH_PS SETUP_ITERATIONS SETUP_REPAIR_TNS HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS \
+  ROUTE_HOLD_MARGIN_PS ROUTE_SLEW_MARGIN DONT_USE_CELLS SET_RC_TCL
 DROUTE_SETTINGS = DROUTE_END_ITER ROUTE_THREADS
 
 $(HASH_DIR)/route_global.sha: $(STAGE_DIR)/8_cts.odb $(LIB_DIR)/slow.list $(LIB_DIR)/fast.list FORCE
@@ -195,6 +201,12 @@ CHECK_SCAN_SIM = $(OPENROAD_PY) flow/scan_sim.py $(FINAL_ODB) $(SCAN_SIM_DIR)/go
 check-scan: $(FINAL_ODB)
 	$(CHECK_SCAN)
 
+# Each floorplan rule must fail on a copy of the placed database that breaks it
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(STAGE_DIR)/6_place.odb
+	@mkdir -p $(REPORT_DIR)
+	bash tests/floorplan/run.sh $< $(STAGE_DIR)/floorplan_cases 2>&1 | tee $(REPORT_DIR)/floorplan_cases.rpt
+
 check-clocks: $(FINAL_ODB) $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(LIB_DIR)/slow.list
 	$(CHECK_CLOCKS)
 
@@ -223,7 +235,7 @@ own-checks: $(FINAL_ODB) $(STAGE_DIR)/slice_positions.csv $(VIEW_DIR)/$(DESIGN_N
 	$(OPENROAD_PY) flow/check_slices.py $(FINAL_ODB) $(STAGE_DIR)/slice_positions.csv 2>&1 \
 	  | tee $(REPORT_DIR)/check_slices_final.rpt || status=1; \
 	$(CHECK_SLVT) || status=1; \
-	$(OPENROAD_PY) flow/check_floorplan.py $(FINAL_ODB) 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.rpt || status=1; \
+	$(OPENROAD_PY) flow/check_floorplan.py $(FINAL_ODB) $(STAGE_DIR)/6_place.odb 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.rpt || status=1; \
 	$(CHECK_SCAN) || status=1; \
 	$(CHECK_CLOCKS) || status=1; \
 	exit $$status
@@ -233,3 +245,10 @@ signoff: $(STAGE_DIR)/final.gds $(VIEW_FILES) $(FINAL_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off folder and analyses of the final database
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk
+include flow/analyses.mk
