@@ -82,8 +82,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan, slice and design checks, and `signoff run --early` on the placed
-database. A clean `make ci` with 8 threads took 47 minutes, most of it
-synthesis (4 minutes), the power grid (3) and placement (25).
+database. `.ci/run` starts these parts together (`make -j 5`) with the 8
+threads of the production build, so the flow sets the time. On a machine
+loaded by other jobs (load average about 13 on 15 cores) synthesis took 6
+minutes, the power grid 3, placement 19 and the checks after it 4, about 33 in
+all, while the function checks ran beside synthesis in 6. The two
+timing-driven passes of global placement took 15 of the 19 minutes.
 
 `make signoff THREADS=8` builds the design to GDS and the hand-off views in
 `build/`, which should be a link to a folder outside the checkout, then runs
