@@ -378,7 +378,20 @@ if {$offset < -$::env(CTS_MATCH_PS)} {
   set strip_delays 1
   set offset [strip_offset]
   set step [expr {max($offset - $first, 1.0)}]
-  set more [expr {max(0, int(round(-$offset / $step)))}]
+
+  # One cell can overshoot by more than the strip was early (run 07: -11.9
+  # to +26.8 ps). It is then taken out again.
+  if {abs($offset) > abs($first)} {
+    set delay_net [$root_input getNet]
+    set delay_inst [[$delay_net getFirstOutput] getInst]
+    $root_input disconnect
+    $root_input connect [$block findNet $strip_tap]
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $delay_net
+    set strip_delays 0
+    set offset [strip_offset]
+  }
+  set more [expr {$strip_delays ? max(0, int(round(-$offset / $step))) : 0}]
   for {set index 0} {$index < $more} {incr index} {
     insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net [get_nets [[$root_input getNet] getName]] \
       -load_pins [get_pins clk_strip_root/A] -location $location \
