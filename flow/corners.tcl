@@ -33,3 +33,23 @@ proc report_corners {label} {
       [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
   }
 }
+
+# repair_design stops (RSZ-3006) at a dont_touch load, where a scan-out
+# buffer sits on a flop output that also drives logic, and hold repair stops
+# (RSZ-3009) where it would delay a scan input ahead of its port buffer. The
+# port buffers are dont_touch so that setup repair can neither remove nor
+# resize them, so they are released for these two repairs and held again
+# after each.
+proc with_port_buffers_free {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  {*}$args
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}

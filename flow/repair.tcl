@@ -32,11 +32,11 @@ proc repair_session {step mode in_odb out_odb} {
     # Slew and load come first in both modes: the scan links made after
     # placement have not been repaired yet, and scan_en, a constant in func
     # mode, reaches some 8,800 loads that only shift mode buffers.
-    repair_design
+    with_port_buffers_free repair_design
     repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) \
       -max_iterations $::env(SETUP_ITERATIONS) -verbose
   } else {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 15
+    with_port_buffers_free repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 15
   }
 
   detailed_placement

@@ -166,11 +166,14 @@ report_tns -digits 1
 # (run 06), so the repair here keeps margins of ROUTE_SETUP_MARGIN_PS,
 # ROUTE_HOLD_MARGIN_PS and ROUTE_SLEW_MARGIN percent.
 global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+with_port_buffers_free repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) \
   -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_ITERATIONS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 5
-detailed_placement
+with_port_buffers_free repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 5
+
+# Wire repair puts buffers along nets that cross the bank wall, which has no
+# rows and is wider than the default reach of 500 sites (DPL-0036 on run 07).
+detailed_placement -max_displacement {100 20}
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt

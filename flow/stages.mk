@@ -26,7 +26,7 @@ export ROUTE_SLEW_MARGIN     ?= 15
 
 # Detailed route
 export DROUTE_END_ITER  ?= 64
-export ROUTE_THREADS    ?= 12
+export ROUTE_THREADS    ?= 14
 
 # Fill, decap first, in every flavor so that each gap matches its neighbors' implant
 FILL_MASTERS            =  DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
@@ -74,7 +74,7 @@ REPAIR_STEPS = setup:func:8_tree:8_setup hold:func:8_setup:8_hold \
 
 define repair_rule
 $$(HASH_DIR)/repair_$(4).sha: $$(STAGE_DIR)/$(3).odb FORCE
-	$$(call stage_hash,$$< $$(CTS_INPUTS) flow/repair.tcl,$$(REPAIR_SETTINGS))
+	$$(call stage_hash,$$< $$(CTS_INPUTS) flow/repair.tcl flow/corners.tcl,$$(REPAIR_SETTINGS))
 
 $$(STAGE_DIR)/$(4).odb: $$(HASH_DIR)/repair_$(4).sha
 	REPAIR_KIND=$(1) REPAIR_MODE=$(2) IN_ODB=$$(STAGE_DIR)/$(3).odb OUT_ODB=$$@ \
@@ -117,14 +117,36 @@ route-global: $(STAGE_DIR)/9_groute.odb
 route: $(STAGE_DIR)/10_route.odb
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Threshold swaps only, so no wire changes: setup at SS in func mode on the
+# routed database's extraction. Shift mode has some 2 ns of setup slack.
+export ECO_ROUNDS          ?= 20
+export ECO_SETUP_MARGIN_PS ?= 5
+ECO_SETTINGS = ECO_ROUNDS ECO_SETUP_MARGIN_PS
+
+$(HASH_DIR)/eco.sha: $(STAGE_DIR)/10_route.odb $(LIB_DIR)/slow.list FORCE
+	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/extract.tcl flow/eco.tcl flow/corners.tcl,$(ECO_SETTINGS))
+
+$(STAGE_DIR)/11_eco.odb: $(HASH_DIR)/eco.sha
+	IN_ODB=$(STAGE_DIR)/10_route.odb SPEF=$(STAGE_DIR)/10_route.spef \
+	  $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/11_extract.log
+	ECO_MODE=func IN_ODB=$(STAGE_DIR)/10_route.odb OUT_ODB=$@ SPEF=$(STAGE_DIR)/10_route.spef \
+	  $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
+
+.PHONY: eco
+eco: $(STAGE_DIR)/11_eco.odb
+
+# ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(HASH_DIR)/finish.sha: $(STAGE_DIR)/10_route.odb FORCE
+$(HASH_DIR)/finish.sha: $(STAGE_DIR)/11_eco.odb FORCE
 	$(call stage_hash,$< flow/finish.tcl,FILL_CELLS)
 
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(HASH_DIR)/finish.sha
-	IN_ODB=$(STAGE_DIR)/10_route.odb OUT_ODB=$(STAGE_DIR)/final.odb OUT_DEF=$(STAGE_DIR)/final.def \
+	IN_ODB=$(STAGE_DIR)/11_eco.odb OUT_ODB=$(STAGE_DIR)/final.odb OUT_DEF=$(STAGE_DIR)/final.def \
 	  $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/11_finish.log
 
 $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def flow/gds.py
