@@ -8,7 +8,8 @@ Monarch-IMD design review
 The implementation plan was reviewed before design work by readers who had no
 part in it, with only the requirements and the plan in hand. Each finding below
 was shown with a concrete failing case. R1 to R14 come from the first review,
-and S1 to S5 from a second reading of the plan against the requirements. The
+S1 to S5 from a second reading of the plan against the requirements, and O1 to
+O4 from a reading of the 54 % outline change against the requirements. The
 fix column gives what the specification now says, and the last column names the
 test or run that covers it (bench runs are named by their plusargs).
 
@@ -173,3 +174,34 @@ test or run that covers it (bench runs are named by their plusargs).
        pixels must lie inside, and with one also three before and four after.
        Zero-weight reads outside the window are ignored.
      - Model tests of the rule at its edges, bench run ``test=candidates``
+   * - O1
+     - The flow's 2.16-um grid for the core height and margin cannot build a
+       623-row core, and at the old 2.16-um margin the die is 47,776
+       um\ :sup:`2`, over the 47,230 um\ :sup:`2` goal.
+     - Serious
+     - The core is 623 rows with a 1.08-um margin, and the banks are put on
+       the M4 tracks above the core edge instead of on it. The die is
+       272.592 x 170.370 um (46,441 um\ :sup:`2`).
+     - Global route and sign-off of run 07 (``goals`` check)
+   * - O2
+     - Abutted banks fail the floorplan check's 4-um bank spacing rule,
+       although the halo is a standard-cell keep-out.
+     - Moderate
+     - The check asks for 2 um free of cells and rows around every bank, and
+       lets two banks abut or stand two halos apart.
+     - Floorplan check on run 07, and its ``banks_apart`` and
+       ``cell_in_halo`` failing cases
+   * - O3
+     - A tolerance window around 54 % can strand a netlist that grows after
+       the outline is fixed.
+     - Moderate
+     - The netlist was settled first (register names kept through synthesis,
+       port buffers), and the outline was then set once from its area.
+     - Starting utilization in the floorplan check of run 07, and its
+       ``old_outline`` failing case
+   * - O4
+     - The narrower core loses an M9 VSS strap at the old strap offsets.
+     - Moderate
+     - The M8 and M9 offsets are derived from the new core width, so that
+       whole VDD and VSS pairs fit.
+     - ``ir`` check of run 07

@@ -10,8 +10,8 @@ encoder. For each block chosen upstream by motion search it evaluates up to
 eight inter candidates against the 64x64 source superblock and a 128x128 window
 of the last and golden references, and sends one decision record to the entropy
 packer. The block is hardened flat on ASAP7 as ``monarch_imd`` and closes at
-1.1 GHz in the SS corner (0.63 V, 100 C). It holds about 50,000 cells and nine
-``fakeram_256x128`` SRAMs. The SoC carries two instances on alternate superblock
+1.1 GHz in the SS corner (0.63 V, 100 C). It holds about 93,000 cells after
+synthesis and nine ``fakeram_256x128`` SRAMs. The SoC carries two instances on alternate superblock
 rows, which covers 3840x2160 at 30 frames per second.
 
 Data flows in one direction. A DMA engine loads the source superblock and both
@@ -42,19 +42,21 @@ Two lanes would miss the 4K30 rate (section 7), so ``LANES`` is 4 or 8.
 ---------
 
 The units are listed below in data-flow order. One module is held in each
-file, and the cell counts are estimates.
+file. The cell counts are those of the first synthesis at ``LANES`` = 4 (run
+01, 94,250 cells in all), which replaced the plan's estimate of 50,000. The
+frozen netlist, with every RTL register kept, has 92,989 cells (run 07).
 
 =====================  ====================================================  ========================================================  ======
 Unit                   Modules                                               Function                                                  Cells
 =====================  ====================================================  ========================================================  ======
-Tile buffers           ``tile_write``, ``ref_buffer`` (2), ``src_buffer``    Write pipeline, window state, bank select, read address   3,000
-Alignment              ``align_shifter`` (3)                                 ``WIN`` adjacent pixels out of two 16-pixel groups        3,000
-Interpolation lanes    ``h_filter``, ``v_filter``, ``kernel_table``          8-tap horizontal then vertical pass                       22,000
-Residual and variance  ``resid_lane``, ``var_accum``, ``block_stats``        Difference, square, 8x8 sums, block totals, tx and skip   8,000
-Model unit             ``model_unit``, ``q10_table``                         Quotients, table interpolation, rate, distortion, cost    9,000
-Decision control       ``job_queue``, ``eval_sequencer``, ``decision_ctrl``  Job framing, window gate, candidate order, best, records  5,000
-Register bank          ``axi_regs``, ``event_counters``                      AXI4-Lite slave, settings, event counters                 3,000
-Clock, reset and test  ``clock_gate``, ``reset_sync``, ``sram_256x128``      Wrappers of the ICG cell, synchronizers and SRAM macros   3,000
+Tile buffers           ``tile_write``, ``ref_buffer`` (2), ``src_buffer``    Write pipeline, window state, bank select, read address   6,935
+Alignment              ``align_shifter`` (3)                                 ``WIN`` adjacent pixels out of two 16-pixel groups        4,758
+Interpolation lanes    ``h_filter``, ``v_filter``, ``kernel_table``          8-tap horizontal then vertical pass                       29,561
+Residual and variance  ``resid_lane``, ``var_accum``, ``block_stats``        Difference, square, 8x8 sums, block totals, tx and skip   21,793
+Model unit             ``model_unit``, ``q10_table``                         Quotients, table interpolation, rate, distortion, cost    13,904
+Decision control       ``job_queue``, ``eval_sequencer``, ``decision_ctrl``  Job framing, window gate, candidate order, best, records  14,079
+Register bank          ``axi_regs``, ``event_counters``                      AXI4-Lite slave, settings, event counters                 2,919
+Clock, reset and test  ``clock_gate``, ``reset_sync``, ``sram_256x128``      Wrappers of the ICG cell, synchronizers and SRAM macros   301
 =====================  ====================================================  ========================================================  ======
 
 2.2 Strips and rows
@@ -395,7 +397,11 @@ all timed.
 Scan is full. Every flop except the six reset synchronizer flops is a scan
 flop, and the eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are
 balanced within 5 %. The chains are stitched after placement and get a lockup
-latch where they change clock. In the RTL ``scan_in`` is unused and
+latch where they change clock. The flops west of the bank wall come first, so
+that only the first chain crosses the wall, into the tile strip from its scan
+input and back, and each chain otherwise runs through one vertical stripe of
+the core. Every scan port has a buffer at its
+pin. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0. With ``scan_mode`` set, both synchronized resets are
 taken directly from their reset ports.
 
@@ -437,28 +443,41 @@ target. The bench measures these figures on its sustained workload.
 
 The SRAM is 16.72 x 84 um with every pin on one 84-um edge, on M4, and it
 blocks M1 to M4 only. The requirements start at 54 % utilization in a 1.6:1
-rectangle. With about 7,000 um\ :sup:`2` of cells and 12,640 um\ :sup:`2` of
-SRAM that rectangle is about 241 x 151 um. It holds one upright bank in height,
-and nine banks side by side take about 185 um of its width, which leaves no
-room for the filter array and puts most banks' pins behind a neighbour with
-more read wires than M6 can carry. Turning the banks puts their pins on a
-horizontal edge that faces neither the lanes nor a legal M4 exit.
+rectangle. The plan sized that rectangle for about 7,000 um\ :sup:`2` of
+cells, but the frozen netlist needs 11,800 um\ :sup:`2` with its scan flops,
+so the outline is derived from the measured area. With the 12,640
+um\ :sup:`2` of the nine SRAMs, the taps and the port buffers, the first
+placement holds about 24,600 um\ :sup:`2`, and 54 % of that is a core of
+about 270.6 x 167.5 um. That core is two banks high (2 x 84 um) within half a
+micron, so the bank wall fits it when the two banks of each column abut. One
+upright row of nine banks would leave no room for the filter array, and
+turned banks put their pins on an edge that faces neither the lanes nor a
+legal M4 exit.
 
-The outline therefore follows a bank wall of two rows at the west edge. The
-derived sizes are given below.
+The outline therefore follows a bank wall of two abutting rows at the west
+edge. The halo is a standard-cell keep-out, so abutted banks still have 2 um
+free of cells around them. The derived sizes are given below.
 
-====================  ==================  ================================================
-Item                  Value               Derivation
-====================  ==================  ================================================
-Core height           172 um              Two banks of 84 um and a 4-um gap
-Die                   about 278 x 174 um  1.6:1 on the core height with the core margin
-Bank wall             x 8 to 87 um        Four columns of 16.72 um, 4-um gaps (2-um halos)
-Utilization at start  about 40 %          19,640 um\ :sup:`2` over a 276 x 172 um core
-====================  ==================  ================================================
+===========  =====================  ==========================================================================
+Item         Value                  Derivation
+===========  =====================  ==========================================================================
+Core height  168.210 um             Two banks of 84 um, rounded up to 623 rows of 0.27 um
+Core margin  1.08 um                Four rows, and 20 sites of 0.054 um
+Die          272.592 x 170.370 um   1.6:1 on the die height, on the 0.432-um grid of sites and tracks
+Die area     46,441 um\ :sup:`2`    Under the 47,230 um\ :sup:`2` goal
+Core         270.432 x 168.210 um   45,489 um\ :sup:`2`
+Bank rows    y 1.104 and 85.104 um  South row on the first M4 track above the core edge
+Bank wall    x 9.07 to 87.95 um     Four columns of 16.72 um with 4-um gaps (2-um halos), after the tile strip
+===========  =====================  ==========================================================================
 
-Utilization is standard-cell area plus SRAM area over core area, at the first
-placement of the scan netlist. The 40 % misses the 54 % target, which stays on
-the pending list with its figure.
+Utilization is taken at the first placement of the scan netlist: standard
+cells (taps and port buffers included) plus SRAMs, over the core area. It is
+53.7 % at the floorplan stage of run 07 and 54.19 % at its first placement.
+The target is 54 %, with a tolerance of half a point either way (53.5 to
+54.5 %). A row more or less of core height, with the width following at
+1.6:1, moves utilization by about 0.2 points, and the core cannot lose a row
+without splitting the wall. Clock trees and timing repair add about two points
+after the first placement, and these are not counted.
 
 8.2 Placement
 -------------
@@ -467,17 +486,22 @@ The regions are placed from west to east as follows:
 
 * A strip about 8 um wide holds the tile input registers and the write-data
   drivers.
-* The bank wall: column k holds Lk above Gk, flush with the core's north and
-  south edges. Every bank is mirrored so that its pins face east toward the
+* The bank wall: column k holds Lk above Gk, abutting, against the core's
+  north and south edges within the row grid's remainder. Every bank is mirrored so that its pins face east toward the
   lanes. Each row's write data is one shared bus per bit on M6, at the height
   of the write pins. Read data of the western banks crosses their neighbours on
   M6, using about 55 % of the tracks over the easternmost bank.
 * Each reference's bank select, capture registers and shifter (last in the
-  north half, golden in the south half). The reference multiplexer is the first
+  north half, golden in the south half). Capture registers that global
+  placement leaves west of the wall's east halo are moved beside their bank's
+  other capture registers before legalization, so that no read wire crosses
+  the banks twice. The reference multiplexer is the first
   register stage of ``h_filter``, at the west edge of the lanes.
-* The lanes, ``LANES`` columns from about x 100 to 185 um at full height, lane
-  0 westmost, with the 8x8 statistics and adder trees on their east side.
-* S upright at about x 197 um, with its pins facing west toward the lanes.
+* The lanes, ``LANES`` columns over 85 um from 11 um east of the wall (x 99 to
+  184 um) at full height, lane 0 westmost, with the 8x8 statistics and adder
+  trees on their east side.
+* S upright 12 um east of the lanes (x 195.9 um), with its pins facing west
+  toward the lanes.
 * The east region: job queue, decision control and model unit in the north,
   below the job pins, with the decision pins on the east edge. The register
   bank is in the south with the AXI pins. Clock, reset and scan pins are on the
@@ -493,8 +517,8 @@ position.
 ------------
 
 The SoC's thermal and process monitor sits in an 18 x 18 um keep-out centred at
-40 % of the die width and 55 % of its height. At the expected outline it covers
-about x 102 to 120 um and y 87 to 105 um, across lanes 0 and 1. It gets a 2-um
+40 % of the die width and 55 % of its height. On the outline above it covers
+x 100.0 to 118.0 um and y 84.7 to 102.7 um, across lanes 0 and 1. It gets a 2-um
 placement halo (a 22 x 22 um hard blockage, with the rows cut and row slivers
 under 5 um blocked) and a routing blockage on M1 to M4 over the 18 x 18 um.
 
@@ -502,11 +526,22 @@ under 5 um blocked) and a routing blockage on M1 to M4 over the 18 x 18 um.
 ========
 
 The grid has M1 and M2 followpins, M5 and M6 straps, sparse M7 straps to join
-M6 to M8, and M8 and M9 straps at the SoC's pitch. The block is the top of its
-own hierarchy, so it carries the M8 and M9 grid, with its supply pins on M9
-where the SoC's grid meets it. Each SRAM gets M5 straps over its M4 supply
-stripes, and the M6 straps over the bank wall are kept sparse for the read
-wires. Signals are routed on M1 to M7.
+M6 to M8, and M8 and M9 straps of 1.6 um in VSS and VDD pairs. The block is the
+top of its own hierarchy, so it carries the M8 and M9 grid, with its supply pins
+on M9 where the SoC's grid meets it. Each SRAM gets M5 straps over its M4
+supply stripes, its own M7 straps, and M6 straps that are kept sparse over the
+bank wall for the read wires. Signals are routed on M1 to M7.
+
+Most of the drop to a bank comes down the top layers, not through M6. In run
+06 (M8 and M9 at 43.2 um) the two bank columns with no M9 strap above them
+drew their 10 mA along M8, which carried 1.8 points of the 3.56 % drop at the
+worst bank, and the SRAM grid's M7 carried 1.4. The M9 pairs therefore repeat
+at the bank pitch (20.72 um) with one pair centred on each wall column, and
+M8 is at 21.6 um, centred on the core height. The offsets are derived from
+the core and the bank positions when the grid is built. On run 06's layout
+this grid gave 1.92 % on VDD and 1.22 % on VSS. With M9 kept at 43.2 um and
+M8 at 21.6 um the drop was 2.83 %, too close to the limit. On run 07's own
+layout, at 98.4 mW, the drop is 1.46 % on VDD and 1.25 % on VSS.
 
 The power figures are listed below. They are estimates, and the SRAM figure
 rests on the requirement, not on a characterized view.
@@ -545,15 +580,42 @@ Job         North  ``clk``      360 / 360    492             422
 Tile write  West   ``clk``      500 / 500    352             282
 Decision    East   ``clk``      410 / 410    442             372
 AXI4-Lite   South  ``cfg_clk``  900 / 900    861             791
+Scan        South  ``clk``      182 / 182    670             600
 ==========  =====  ===========  ===========  ==============  ===============
 
+The scan row holds in ``func`` only. There ``scan_in`` reaches only the scan
+inputs of flops that do not select it, and ``scan_out`` follows the last flop
+of its chain, whose value has no use outside test. Their paths are still
+timed, so they get a fifth of the period outside the block, the share that
+``shift`` leaves at 5 ns (1000 ps each way).
+
 The ``dec_ready`` input fans out to the 65 output registers of the decision
-port within its 442 ps. Registers at each port lie within 30 ps of that clock's
-mean arrival. The clock trees start at the south-middle pins, and the SRAM
-clock pins hang on the register tree. The tree reaches the tile strip only over
-the bank wall, so the strip's free-running registers get a branch of their own,
-tapped from an upper level of the ``clk`` tree at the depth that brings their
-mean arrival to the tree's.
+port within its 442 ps. The port budgets count on the registers at each port
+being clocked near their clock's mean arrival, which is taken over the clock
+pins of all its registers (SRAM pins aside), each at the midpoint of its early
+and late latency. In every mode and at every corner, no register on a port
+path may lie further from that mean than 5 % of its clock's period or 30 ps,
+whichever is larger. That is 45.45 ps for ``clk`` and 90.9 ps for ``cfg_clk``
+in ``func``, and 250 ps for both in ``shift``.
+
+The clock trees start at the south-middle pins. Each SRAM clock pin has a
+leaf buffer of its own beside the free-running ``clk`` leaf nearest it, fed
+from that leaf's input, so the SRAM is clocked with its capture registers and
+its long wire into the wall does not slow the leaf's register clocks.
+
+The ``cfg_clk`` tree is delayed at its root to the ``clk`` mean on placement
+estimates (5.9 ps apart at SS in run 07). On the extracted wires the gap is
+larger (28.8 ps in run 06), because both trees are estimated at M5's
+resistance and routed on several layers. No match on the routed wires is
+needed: every path between the two domains is timed as synchronous with
+propagated clocks on the extracted wires, at SS and FF in both modes, so the
+sign-off slack of those paths already contains the gap. In run 07 every
+setup and hold item of sign-off was met with the gap in place.
+
+The tree reaches the tile strip only over the bank wall, so the strip's
+free-running registers get a branch of their own, tapped from an upper level
+of the ``clk`` tree at the depth that brings their mean arrival to the
+tree's.
 
 10.2 SRAM
 ---------

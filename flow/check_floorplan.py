@@ -116,9 +116,9 @@ cell_area, core_area = utilization_of(block)
 notes.append(f"utilization {cell_area / core_area:.1%} of this database (cells and SRAMs "
              f"{to_um(to_um(cell_area)):.0f} um2 over core {to_um(to_um(core_area)):.0f} um2)")
 if len(sys.argv) == 3:
-    first = Design(tech)
-    first.readDb(sys.argv[2])
-    start_area, start_core = utilization_of(first.getBlock())
+    first = odb.dbDatabase.create()
+    odb.read_db(first, sys.argv[2])
+    start_area, start_core = utilization_of(first.getChip().getBlock())
     if start_core != core_area:
         violation("the first placement's core differs from this database's")
 else:
