@@ -12,7 +12,39 @@ motion search, a decision stream to the entropy packer and an AXI4-Lite slave
 port on the configuration clock. Port signals, word layouts and registers are
 given in the Monarch-IMD interface description.
 
-2. Clocks
+2. Outline and pins
+===================
+
+The block is a 272.592 x 170.370 um rectangle (46,441 um\ :sup:`2`) with its
+origin at the lower left corner. The core is inset by 1.08 um on every side.
+Each interface sits on one edge, next to the logic that serves it, and its
+pins are spread evenly over the span of that edge given below. Pins on the
+west and east edges are on M4, and those on the north and south edges on M5.
+Every pin is 0.192 um deep and lies on its layer's tracks.
+
+=======================  =====  ==========  =====  =====  ==========
+Pins                     Edge   Span        Layer  Count  Pitch (um)
+=======================  =====  ==========  =====  =====  ==========
+``tile_*``               West   3 to 97 %   M4     142    1.104
+``dec_*``                East   55 to 95 %  M4     66     1.008
+``job_*``                North  76 to 98 %  M5     66     0.864
+``s_axi_*``              South  76 to 98 %  M5     106    0.528
+Scan, resets and clocks  South  45 to 55 %  M5     22     1.200
+=======================  =====  ==========  =====  =====  ==========
+
+The south middle group runs west to east in the order ``scan_in``,
+``scan_mode``, ``scan_en``, ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``,
+``scan_out``. The LEF abstract carries the pins, obstructions on M1 to M8
+over the whole block, and the supply straps on M9 (section 7).
+
+The SoC's thermal and process monitor sits in an 18 x 18 um keep-out centred
+at 40 % of the die width and 55 % of its height (x 100.037 to 118.037 um,
+y 84.704 to 102.704 um). The block places no cell in it or within 2 um of it,
+and routes nothing on M1 to M4 over it. The monitor's placement rule at the
+SoC is the same: no cell of the SoC's own in the keep-out, and no SoC routing
+on M1 to M4 there.
+
+3. Clocks
 =========
 
 The two clocks are listed below.
@@ -29,13 +61,30 @@ The block times every path between the two clocks as synchronous, with a
 skew between the rising edges of ``clk`` and ``cfg_clk`` at the block's pins
 must stay within 15 ps at every corner. The block's SDC adds these 15 ps to
 the uncertainty of every path between the domains. The ``cfg_clk`` tree inside
-the block is built to the insertion delay of the ``clk`` tree, so the SoC sees
-the same latency on both pins.
+the block is matched to the insertion delay of the ``clk`` tree on placement
+estimates. On the extracted wires ``cfg_clk`` arrives 48.4 ps after ``clk`` at
+SS and 7.7 ps after it at FF (table below). The block's own paths between the
+domains are timed with that offset and met, and the Liberty views carry each
+clock pin's own latency, so the SoC balances only its two pins.
+
+Run 07's trees give the mean clock arrivals below at the registers, from
+sign-off's extracted timing of the routed design. The largest clock skew
+between registers is 78.2 ps, and no port register lies more than 51.4 ps
+from its clock's mean in any mode (45.45 ps is the bar for ``clk`` in func
+mode, which every register meets).
+
+======  =========================  =============================
+Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
+======  =========================  =============================
+SS      318.1                      366.5
+TT      235.9                      259.5
+FF      191.0                      198.7
+======  =========================  =============================
 
 In scan shift the SoC bypasses its divider, and both pins carry the 200-MHz
 test clock.
 
-3. Resets
+4. Resets
 =========
 
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
@@ -51,53 +100,96 @@ specification, section on clocks and resets.
 In ``scan_mode`` the resets bypass their synchronizers and are driven by the
 tester.
 
-4. Test
+5. Test
 =======
 
-The block has full scan with eight chains, balanced within 5 %, on
-``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan_mode`` is held high for the whole
-test and low in functional use. ``scan_en`` selects shift and also opens every
-clock gate. Both are constrained in the block's ``shift`` mode at 5 ns.
+The block has full scan with eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, stitched by placement. Chains 0 to 5 hold 1,142 flops and
+chains 6 and 7 hold 1,141 (run 07). Chain 6 starts with the 91 ``cfg_clk``
+flops and passes to the ``clk`` flops through one lockup latch
+(``scan_lockup_cfg``, a ``DLLx1`` on ``cfg_clk``). Every flop's scan output is
+its QN, so each chain inverts at every stage and the tester must expect that.
+``scan_mode`` is held high for the whole test and low in functional use.
+``scan_en`` selects shift and also opens every clock gate. In shift both
+clocks run at 5 ns (200 MHz), because the SoC bypasses its divider in test,
+and the scan pins have 1 ns outside the block each way.
 
-5. Pins and budgets
-===================
+6. Port budgets
+===============
 
 Each interface sits on one die edge, next to the logic that serves it. The
 budgets below are the delays outside the block, counted from the mean clock
-arrival at the block's port registers.
+arrival at the block's port registers, together with the time that the block
+keeps for its own pin buffer and wire (after uncertainty, setup or
+clock-to-output, before the 5 % derate). The SoC's wire to the pin must fit in
+the outside delay.
 
-=============  ======================  ===========  =====================
-Interface      Edge                    Clock        Input / output delay
-=============  ======================  ===========  =====================
-Job            North, east part        ``clk``      360 / 360 ps
-Tile write     West                    ``clk``      500 / 500 ps
-Decision       East                    ``clk``      410 / 410 ps
-AXI4-Lite      South, east part        ``cfg_clk``  900 / 900 ps
-Clocks, reset  South, middle
-Scan           South, middle           test clock   1,000 / 1,000 ps
-=============  ======================  ===========  =====================
+==========  ===========  ===========  ==============  ===============
+Interface   Clock        In / out ps  Internal in ps  Internal out ps
+==========  ===========  ===========  ==============  ===============
+Job         ``clk``      360 / 360    492             422
+Tile write  ``clk``      500 / 500    352             282
+Decision    ``clk``      410 / 410    442             372
+AXI4-Lite   ``cfg_clk``  900 / 900    861             791
+Scan, func  ``clk``      182 / 182    670             600
+==========  ===========  ===========  ==============  ===============
 
+In ``shift`` every port has 1,000 ps outside the block on the 5-ns test clock.
 Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
-loads 5 fF. Signals route on M1 to M7 inside the block.
+loads 5 fF. Each switching port has a ``BUFx4`` at its pin inside the block.
+Signals route on M1 to M7 inside the block.
 
-6. Power and the monitor
-========================
-
-The block carries the M8 and M9 grid of its own hierarchy, and its supply pins
-``VDD`` and ``VSS`` are straps on M9 at the SoC's pitch, where the SoC grid
-meets them. Static drop inside the block, from its M9 pins to the cells, is
-held to 3 % of the supply per rail. Drops in the levels add, so the SoC's own
-grid must stay within what remains of its budget at those pins. Each SRAM is
-counted as 4 mW at 1.1 GHz.
-
-The SoC's thermal and process monitor sits in an 18 x 18 um keep-out at 40 %
-of the die width and 55 % of its height. The block places no cell within 2 um
-of it and routes nothing on M1 to M4 over it.
-
-7. Views
+7. Power
 ========
 
-``make`` builds the hand-off views from the routed database: GDS, LEF,
-Liberty for each corner, the netlist, SPEF and the SDC of each mode. Liberty
-figures that depend on the SRAM timing rest on its typical-only view with a
-10 % derate and are estimates.
+The block carries the M8 and M9 grid of its own hierarchy. Its supply pins
+``VDD`` and ``VSS`` are 1.6-um straps on M9, in VSS and VDD pairs 3.2 um
+apart that repeat every 20.72 um, one pair centred over each bank column of
+the wall. The first VSS strap is centred 14.752 um from the core's west edge
+(15.832 um from the die's), and there are 13 pairs. The SoC's M9 straps must
+land on these. M8 carries 1.6-um pairs every 21.6 um, centred on the core
+height. Below them are M7 straps at 21.6 um, M5 and M6 straps at 5.4 um, and
+M1 and M2 rails, with a grid of its own over each SRAM.
+
+Static drop inside the block, from its M9 pins to the cells, is held to 3 %
+of the supply per rail, with each SRAM counted as 4 mW at 1.1 GHz. In run 07
+it was 1.46 % on VDD and 1.25 % on VSS, at 98.4 mW of total power at the
+workload. Drops in the levels add, so the SoC's own grid may use what remains
+of the 3 % at the block's M9 pins, that is 1.5 % of the supply.
+
+8. Views
+========
+
+``make views`` builds the hand-off views from the routed database: GDS, LEF,
+Liberty at SS, TT and FF, the netlist, SPEF at each corner and the SDC of each
+mode, one corner a session. ``make handoff RUN=name`` gathers them in
+``build/handoff`` with a list of their sizes and hashes and the run and commit
+that made them, after two checks: the LEF is read back against the pin rules
+of section 2, and the FF model must give a clock-to-output well below the SS
+model's. The Liberty models are written from the func SDC without its input
+driver, so that no arc counts the driver's delay. Figures that depend on the
+SRAM timing rest on its typical-only view with a 10 % derate, so the SS and FF
+models are estimates.
+
+The lane registers of the block are placed by a slice script before global
+placement, and in the delivered database every lane register lies within two
+sites of its scripted position. The positions are written by the flow as
+``slice_positions.csv``. A database can be checked against them with
+``openroad -python flow/check_slices.py DATABASE slice_positions.csv``, which
+lists every register off its position and exits with status 1 if there is one.
+With ``--place IN_DATABASE OUT_DATABASE POSITIONS_CSV`` the same script runs
+the slice placement alone on a database that has rows, power grid and keep-out
+but no placed cells, taking its settings from the environment or else from the
+project's flow settings. ``--help`` prints both forms.
+
+9. Sign-off state
+=================
+
+The block is not signed off. Run 07 is the latest layout. Its setup and hold
+in both modes at SS, TT and FF, and its slew, capacitance and port buffers,
+pass sign-off on the extracted, routed design, as do its clock checks and its
+static drop. Detailed route left 4 M4
+spacing violations at the north banks' lowest pins, which stand in the
+pending list of the sign-off configuration with their cause and fix. The other
+checks (DRC, LVS, gate-level simulation, equivalence and crossings among
+them) were last run in full on run 06's layout.

@@ -605,7 +605,7 @@ its long wire into the wall does not slow the leaf's register clocks.
 
 The ``cfg_clk`` tree is delayed at its root to the ``clk`` mean on placement
 estimates (5.9 ps apart at SS in run 07). On the extracted wires the gap is
-larger (28.8 ps in run 06), because both trees are estimated at M5's
+larger (28.8 ps in run 06, 48.4 ps in run 07 with ``cfg_clk`` later), because both trees are estimated at M5's
 resistance and routed on several layers. No match on the routed wires is
 needed: every path between the two domains is timed as synchronous with
 propagated clocks on the extracted wires, at SS and FF in both modes, so the

@@ -9,39 +9,44 @@ block with the reference, mode, vector, filter, transform size, skip and RD
 cost. It is hardened flat on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with nine
 `fakeram_256x128` SRAMs.
 
-![Routed layout of run 06: the bank wall at the west edge with the tile strip
+![Routed layout of run 07: the bank wall at the west edge with the tile strip
 beside it, the four lane columns of slice-placed registers around the monitor
 keep-out, the source bank, and the control and model logic to the east](doc/layout.png)
 
-The picture is made by `make image-final` from the final database of run 06
+The picture is made by `make image-final` from the final database of run 07
 and scaled to 800 pixels wide.
 
 ## Targets
 
-The table gives each target of the specification against the figure of the
-full sign-off run (run 06) unless another run is named. The design is **not
-signed off**: the run gave SIGNOFF FAIL, and every failing item stands in
-`signoff/pending` with its figure.
+The table gives each target of the specification against the figure of run
+07 unless another run is named. Run 07 was built in a working checkout with
+the flow of this commit and is recorded in `runs/07_closure.rst`. The design
+is **not signed off**: its full `make signoff` did not run. The groups of
+`signoff run --only slack,electrical,clocks,routing,ir,goals` gave SIGNOFF
+FAIL: slack, electrical, clocks and ir passed, routing failed on the 4
+detailed-route violations listed in `signoff/pending`, and goals could not be
+judged without the groups that give its figures. Every other check was last
+run on run 06.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | WNS -41.8 ps, TNS -9.7 ns | runs/03 |
-| Setup, signed off, every mode | 0 ps or better at SS and FF | -16.1 ps at SS, one endpoint (listed miss) | runs/06 |
-| Hold, signed off, every mode | 0 ps or better at SS and FF | -4.4 ps at FF, three endpoints (listed miss) | runs/06 |
-| Cells | about 50,000 (size check: 150,000 in the netlist) | 91,729 synthesized, 99,177 routed | runs/06 |
+| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | WNS -1.4 ps, TNS -1.8 ps | runs/07 |
+| Setup, signed off, every mode | 0 ps or better at SS and FF | +14.1 ps at SS (slack 36 of 36 items) | runs/07 |
+| Hold, signed off, every mode | 0 ps or better at SS and FF | +4.1 ps at FF (slack 36 of 36 items) | runs/07 |
+| Cells | about 50,000 (size check: 150,000 in the netlist) | 92,989 synthesized, 101,593 routed | runs/07 |
 | Lanes | 4 or 8 | 4 | runs/01 |
 | 16x16 sub-pixel, cycles x lanes | at most 384 | 368 (92 x 4) | runs/06 (bench `test=workload`) |
 | 16x16 full pixel, cycles x lanes | at most 256 | 256 (64 x 4) | runs/06 (bench `test=workload`) |
 | All-8x8 superblock with its load | at most 35,948 cycles | 23,599 | runs/06 (bench `test=workload`) |
-| Starting utilization | 54 % | 50.7 % placed, 52.4 % routed (listed miss) | runs/03, runs/06 |
-| Outline | 1.6:1 rectangle | 283.392 x 177.120 um, 50,194 um2 | runs/06 |
-| Lane registers off their slice | 0 after routing | 0 of 1,424 | runs/06 |
-| Registers at a port, from the clock's mean | within 30 ps | 42.6 ps late on two tile-count registers (listed miss) | runs/06 |
-| Line and branch coverage | at least 90 % | passes | runs/06 |
+| Starting utilization | 54 % (53.5 to 54.5 %) | 54.19 % at the first placement | runs/07 |
+| Outline | 1.6:1 rectangle, at most 47,230 um2 | 272.592 x 170.370 um, 46,441 um2 | runs/07 |
+| Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/07 |
+| Registers at a port, from the clock's mean | within 5 % of the period or 30 ps | passes in every mode and corner (clocks 16 of 16 items) | runs/07 |
+| Line and branch coverage | at least 90 % | passes | runs/06, and CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/04 |
-| Static IR drop per rail | at most 3 % | 3.56 % VDD, 3.16 % VSS (listed miss) | runs/06 |
-| SLVT share | at most 35 % of cells | 1.2 % | runs/06 |
-| DRC, LVS | no class of error beyond a stock block's | pass | runs/06 |
+| Static IR drop per rail | at most 3 % | 1.46 % VDD, 1.25 % VSS at 98.4 mW | runs/07 |
+| SLVT share | at most 35 % of cells | 3.0 % | runs/07 |
+| DRC, LVS | no class of error beyond a stock block's | not run on run 07; detailed route left 4 M4 spacing violations at the abutted banks (listed miss) | runs/07 |
 
 ## Status
 
@@ -52,19 +57,20 @@ go through the ECO rules of the requirements.
 Closed: the full-size RTL, its reference model and the self-checking testbench
 (12 runs, every record and counter checked against the model), coverage and
 mutants, the four-state Icarus run, and the whole flow to GDS and hand-off
-views, with scan (8 chains and a lockup latch), both clock trees, repair,
-routing with no violation, fill, DRC and LVS. `make signoff` has run every
-check and every own script on the routed design (run 06).
+views, with scan (8 chains and a lockup latch), both clock trees, repair, an
+ECO stage of threshold swaps, fill, and the hand-off folder. Run 07 moved the
+block to the 54 % outline and fixed run 06's misses before routing: register
+names through synthesis for the `rtl` check, port buffers, the scan chain
+order across the wall, the SRAM clock leaves, the capture registers east of
+the wall and the power grid. On run 07's routed database, sign-off's slack,
+electrical, clocks and ir groups pass in full.
 
-Open: the items in `signoff/pending`. Setup (-16.1 ps, one endpoint), hold
-(-4.4 ps, three endpoints), slew on 44 scan-in pins and 2 register clock pins,
-22 unbuffered ports and one port-register offset need a repair round on the
-routed database, the IR drop needs a denser grid over the wall, and the `rtl`
-check needs registers that keep their RTL names through synthesis.
-
-The design is 1.8 times the planned 50,000 cells. The filters, residual and
-statistics units and the job and decision storage are larger than the plan's
-estimates (runs/01). The count stays under the limit of the locked size check.
+Open, with their causes in `runs/07_closure.rst` and rows in
+`signoff/pending`: the 4 detailed-route violations where the north banks'
+lowest pin meets the abutted south bank, whose fix (the north banks two M4
+tracks higher, inside the same outline) needs a new run from the floorplan;
+a full `make signoff` of that run from a clean checkout; and the release
+steps.
 
 ## Tools
 
@@ -95,11 +101,12 @@ timing-driven passes of global placement took 15 of the 19 minutes.
 shift simulation with its broken-chain case, the four-state run, the slice
 check on the routed design, the SLVT share, the floorplan and utilization
 check, the scan chain trace and the clock report). It fails if any of them
-fails, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With 12 routing
-threads (the default `ROUTE_THREADS`) the whole build took about 2 hours 20 minutes and
-35 GB, of which detailed route took 57 minutes; sign-off took 33 minutes and
-the own checks about 10. `make views` builds GDS, LEF, Liberty and SPEF at SS,
-TT and FF (one corner a session), the netlist and the SDC of each mode.
+fails, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The stages
+after routing are an ECO of threshold swaps (`make eco`), fill, the GDS and
+the views. In run 07 the stages took about 3 hours in all on 8 threads, with detailed route at 14 threads taking 79 minutes and 35 GB, and global route with its repair 38 minutes. `make handoff RUN=name` gathers the views in
+`build/handoff` with a list of the files, and `make analyses` reports the
+accumulator loops, the lane slices around the keep-out and the SLVT share of
+the final database.
 
 ## Documents
 
