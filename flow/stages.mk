@@ -130,10 +130,15 @@ $(STAGE_DIR)/9_groute.odb: $(HASH_DIR)/route_global.sha
 $(HASH_DIR)/route_detail.sha: $(STAGE_DIR)/9_groute.odb FORCE
 	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/route.tcl flow/corners.tcl,$(DROUTE_SETTINGS))
 
+# Detailed route takes some 35 GB (run 12), so two of them must not overlap
+# on a 48-GB machine: the detailed route and the ECO's incremental route of
+# every build on the machine, of either grade, wait for one lock file.
+ROUTE_LOCK ?= /tmp/monarch-imd-detailed-route.lock
+
 # Detailed route runs with ROUTE_THREADS; its result depends on the count.
 $(STAGE_DIR)/10_route.odb: $(HASH_DIR)/route_detail.sha
 	ROUTE_STEP=detail IN_ODB=$(STAGE_DIR)/9_groute.odb OUT_ODB=$@ \
-	  $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/10_route.log
+	  flock $(ROUTE_LOCK) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/10_route.log
 
 .PHONY: route-global
 route-global: $(STAGE_DIR)/9_groute.odb
@@ -181,7 +186,7 @@ $(STAGE_DIR)/11_eco.odb: $(HASH_DIR)/eco.sha
 	for attempt in 1 2 3 4; do \
 	  ECO_STEP=fix ECO_PINS=$(ECO_PINS) ECO_REROUTE=$(ECO_REROUTE) IN_ODB=$(STAGE_DIR)/10_route.odb \
 	    OUT_ODB=$(STAGE_DIR)/11_hold.odb SPEF=$(STAGE_DIR)/10_route.spef \
-	    $(TIMED) $(OPENROAD) flow/eco_hold.tcl > $(LOG_DIR)/11_hold.log 2>&1 && break; \
+	    flock $(ROUTE_LOCK) $(TIMED) $(OPENROAD) flow/eco_hold.tcl > $(LOG_DIR)/11_hold.log 2>&1 && break; \
 	  cp $(LOG_DIR)/11_hold.log $(LOG_DIR)/11_hold_$$attempt.log; \
 	  grep -q 'DRT-1231' $(LOG_DIR)/11_hold.log && test $$attempt -lt 4 || { tail -20 $(LOG_DIR)/11_hold.log; exit 1; }; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOG_DIR)/11_hold.log \

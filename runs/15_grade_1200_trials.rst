@@ -313,3 +313,19 @@ swapped the trunk's gates and buffers to SLVT:
       47.5  911.1 ^ place11618/Y (BUFx5_ASAP7_75t_SL)
       47.3  958.4 ^ place11612/Y (BUFx10_ASAP7_75t_SL)
      104.8 1063.1 v _097396_/Y (NOR2x1_ASAP7_75t_R)
+
+7. The 1.1 GHz grade after the shared changes
+=============================================
+
+The grade changed files that the 1.1 GHz grade also reads: the functional
+SDC (periods from ``CLK_PERIOD_PS`` and ``CFG_CLK_PERIOD_PS``), the slice
+script (``PIN_REGISTERS``, empty for the 1.1 GHz grade) and placement's
+first legalization (its reach). Their stage hashes therefore differ from run
+14's from the slice stage on. ``make place THREADS=8`` of the 1.1 GHz grade
+on commit ``bc1b40e`` gave a netlist, ``4_slice.odb`` and ``6_place.odb``
+equal byte for byte to run 14's, with the same -52.6 ps and -0.37 ns at
+placement.
+
+Trial B's routed and ECO databases were lost with the machine's build
+folder before they were read, so this record holds no routed figure of the
+grade; detailed route had ended with no violation after 3,383 s.
