@@ -135,7 +135,7 @@ floorplan: $(STAGE_DIR)/1_floorplan.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_SETTINGS = $(PERIOD_SETTINGS) PLACE_DENSITY PORT_BUFFER MACRO_HALO GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_TIMING_OVERFLOWS SETUP_MODE DONT_USE_CELLS SET_RC_TCL
+PLACE_SETTINGS = $(PERIOD_SETTINGS) PLACE_DENSITY PORT_BUFFER MACRO_HALO GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_MODE DONT_USE_CELLS SET_RC_TCL
 
 $(HASH_DIR)/place.sha: $(STAGE_DIR)/4_slice.odb $(LIB_DIR)/slow.list FORCE
 	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) flow/place.tcl flow/read_libs.tcl,$(PLACE_SETTINGS))

@@ -100,8 +100,6 @@ export PLACE_DENSITY          = 0.60
 export PORT_BUFFER            = BUFx4_ASAP7_75t_R
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Overflow points (%) of the timing-driven passes; empty: the placer's own
-export GPL_TIMING_OVERFLOWS   =
 export SETUP_MODE             = func
 
 # ----------------------------------------------------------------------------

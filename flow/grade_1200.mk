@@ -47,19 +47,6 @@ export SRAM_CLOCK_SOURCE = strip
 export PIN_REGISTERS     = tile_valid:u_tile.tile_ready_reg tile_valid:u_tile.count* tile_valid:u_tile.tail_reg
 
 # ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-# The placer's timing-driven passes repair wires and rebuffer the netlist,
-# and keep what they change. At 833 ps its two passes, at 64 and 20 %
-# overflow, left 24,827 um2 of cells and SRAMs, 54.58 %, over the
-# specification's starting-utilization window (run 15). A third pass at 12 %,
-# when the cells are nearly spread and the wires nearly their final length,
-# removed 0.4 % of the cell area once more: 24,750 um2, 54.41 %, and -37.2 ps
-# against -67.8 ps at placement (run 16).
-export GPL_TIMING_OVERFLOWS = 64 20 12
-
-# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 

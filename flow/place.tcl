@@ -84,13 +84,6 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend gpl_options -routability_driven
 }
 
-# The overflow points, in percent, at which the timing-driven passes repair
-# wires, rebuffer and weight the nets; empty leaves the placer's own (64 and
-# 20).
-if {$::env(GPL_TIMING_OVERFLOWS) ne ""} {
-  lappend gpl_options -timing_driven_net_reweight_overflow $::env(GPL_TIMING_OVERFLOWS)
-}
-
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$gpl_options
 
 # The reference banks' read data are captured east of the wall, where the
