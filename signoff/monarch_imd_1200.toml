@@ -15,6 +15,17 @@ odb   = "build/grade_1200/$stage.odb"
 gds   = "build/grade_1200/$stage.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The grade's power and static drop come from the workload run at the
+# grade's periods. The bench takes the clk period from +period_ns (0.909 by
+# default) and toggles cfg_clk on every clk rising edge, so cfg_clk runs at
+# 1.666 ns with it.
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
