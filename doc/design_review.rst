@@ -218,9 +218,9 @@ test or run that covers it (bench runs are named by their plusargs).
      - Serious
      - The grade's limit is 46,442 um\ :sup:`2`, the released 272.592 x
        170.370 um outline, which the grade keeps.
-     - ``goals`` check of the grade's sign-off configuration (not yet run on
-       a routed grade), and the floorplan check, which reads the released
-       outline on run 15's placement
+     - ``goals`` check of the grade's sign-off configuration, which passed
+       on run 16's routed grade (46,441 um\ :sup:`2`), and the floorplan
+       check, which reads the released outline
    * - G2
      - The stage budget took 65 ps for clock-to-output and setup together and
        no clock variation, which left 705 ps of logic at 833 ps.
@@ -237,7 +237,9 @@ test or run that covers it (bench runs are named by their plusargs).
      - A class of its own in the grade's plan: a faster pin buffer and
        fan-out tree, and capture clocks within 41.65 ps of the mean.
      - Run 15, section 3 (-59.3 ps at global route, behind a hold delay
-       cell). The grade's signed-off timing is not yet built.
+       cell), and run 16's sign-off, whose clocks check passed and whose
+       five worst failing endpoints are tile port paths; the other five
+       were not read
    * - G4
      - Release 1.1's power goal cannot hold at 1.2 GHz, since 98.49 mW scales
        to about 107 mW before any extra leakage.
@@ -245,13 +247,14 @@ test or run that covers it (bench runs are named by their plusargs).
      - The grade's configuration has goals of its own, power at most 110 mW,
        and ``flow/hold_buffers.py`` holds it to 1,500 hold buffers. The 1.1
        GHz grade keeps its goals.
-     - ``goals`` check of ``signoff/monarch_imd_1200.toml`` and the
-       hold-buffer count of the grade's ``make signoff`` (not yet run)
+     - ``goals`` check of ``signoff/monarch_imd_1200.toml`` (107.34 mW in
+       run 16) and the hold-buffer count of the grade's ``make signoff``
+       (823)
    * - G5
      - The SoC's share of the 3 % static drop shrinks from about 1.5 % to
        1.4 %, since the block's drop rises from 1.45 % to about 1.6 %.
      - Moderate
      - No change to the 3 % limit per rail. The integration notes give the
        SoC's remaining share for each grade.
-     - ``ir`` check of each grade and the integration notes (the 1.2 GHz
-       grade's drop is not yet measured)
+     - ``ir`` check of each grade (run 16: 1.45 % and 2.28 % on VDD) and
+       the integration notes, which give the SoC's share for each grade

@@ -192,6 +192,10 @@ project's flow settings. ``--help`` prints both forms.
 9. Sign-off state
 =================
 
+Release 1.2 keeps the 1.1 GHz grade as released: run 16 rebuilt it from
+release 1.2's flow with SIGNOFF PASS and every figure equal to run 12's.
+The 1.2 GHz grade is not signed off (section 10).
+
 The block is signed off as release 1.1. Run 12 is the released layout, and
 ``make signoff`` in a clean clone gave SIGNOFF PASS on it at commit
 ``aff7bed``: setup, hold, slew, capacitance and port buffers at SS, TT and FF
@@ -202,3 +206,62 @@ pending item. The SS and FF Liberty models rest on the SRAM's typical-only
 view and are estimates. Release 1.1 has the ports, pins, outline, netlist and
 test interface of release 1.0. Its chains hold the same flops in another
 order, so test patterns must be generated again from its netlist.
+
+10. The 1.2 GHz grade
+=====================
+
+Release 1.2 carries two grades of the block. The 1.2 GHz grade is the same
+netlist, outline, pins, supply straps, bank wall, keep-out and test interface
+as the 1.1 GHz grade, placed and routed again for the faster clock, so its
+layout, GDS, netlist after repair, scan order, Liberty models and SPEF are its
+own. The LEF abstract of both grades is the same file, and ``make handoff
+GRADE=1200`` fails if it is not. What differs for the SoC is the following.
+
+==============================  ======================  ======================
+Item                            1.1 GHz grade           1.2 GHz grade
+==============================  ======================  ======================
+``clk`` period                  909 ps                  833 ps
+``cfg_clk`` period              1,818 ps                1,666 ps
+Window between the domains      909 ps                  833 ps
+Port registers from the mean    45.45 ps                41.65 ps
+Scan pins, func, outside        182 ps                  167 ps
+``clk`` mean at SS, TT, FF      345.3, 254.6, 204.4 ps  320.4, 237.8, 192.8 ps
+``cfg_clk`` mean at SS, TT, FF  368.7, 260.8, 199.5 ps  353.6, 250.2, 191.6 ps
+Largest register clock skew     70.5 ps                 73.4 ps
+Power at the workload           98.1 mW                 107.3 mW
+Static drop, VDD and VSS        1.45 %, 1.24 %          2.28 %, 1.35 %
+SoC's share of the 3 %          1.55 %, 1.76 %          0.72 %, 1.65 %
+Sign-off state                  signed off              not signed off
+==============================  ======================  ======================
+
+The outside delays of the port budgets are the same in both grades, since
+they are the neighbours' clock-to-output and the SoC's wires, so the time
+that the block keeps for itself shrinks by 76 ps on ``clk`` and 152 ps on
+``cfg_clk``. At 833 ps the internal budgets are these.
+
+==========  ===========  ===========  ==============  ===============
+Interface   Clock        In / out ps  Internal in ps  Internal out ps
+==========  ===========  ===========  ==============  ===============
+Job         ``clk``      360 / 360    416             346
+Tile write  ``clk``      500 / 500    276             206
+Decision    ``clk``      410 / 410    366             296
+AXI4-Lite   ``cfg_clk``  900 / 900    709             639
+Scan, func  ``clk``      167 / 167    609             539
+==========  ===========  ===========  ==============  ===============
+
+Each grade has its own scan order, since the chains follow each grade's
+clock trees, so test patterns are generated from each grade's netlist.
+
+The figures of both grades come from run 16. The drops in the levels add,
+so the SoC's grid may use what remains of the 3 % at the block's M9 pins:
+about 1.5 % of the supply with the 1.1 GHz grade and 0.7 % on VDD with the
+1.2 GHz grade, whose worst VDD drop lies at the north end of the tile strip
+beside the SRAM clock buffers. A SoC that may take either grade plans its
+grid for the 1.2 GHz grade's share.
+
+The 1.2 GHz grade is not signed off. Its sign-off in run 16 failed on setup
+on ten tile port paths (worst -12.0 ps at SS) and on slew on one internal
+net, and its starting utilization is 54.58 %, 0.08 points over the
+specification's window. Its views are hand-off views of a block that is
+still being closed, and must not be taken as released.
+

@@ -211,16 +211,54 @@ Placement at 833 ps                                Cells and   Starting     WNS
 Release 1.1's settings (trial A)                   24,849 um2  54.63 %      -163.2 ps
 Resizer changes kept only below overflow 0.3       25,066 um2  55.10 %      -630.4 ps
 No ABC buffering in synthesis                      25,309 um2  55.64 %      -138.8 ps
-tile_valid registers beside their pin (trial B)    24,827 um2  54.58 %      see below
+tile_valid registers beside their pin (trial B)    24,827 um2  54.58 %      -67.8 ps
+Trial B and a third timing pass at 12 % overflow   24,750 um2  54.41 %      -37.2 ps
 =================================================  ==========  ===========  ========
 
 Keeping only the second pass's changes (``-keep_resize_below_overflow
 0.3``) kept a pass that added 2.8 % of area and dropped the first pass's
 removals. Without ABC's ``buffer -c`` the netlist had 89,319 cells and no
 buffer, and placement then inserted 13,119 buffers (1,165 um2) against
-6,381 with it. Both settings were taken out again. The grade therefore
-still misses the window by 0.08 points, and the floorplan check fails on
-its placement. The 1.1 GHz grade's placement is unchanged at 54.18 %.
+6,381 with it. Both settings were taken out again.
+
+The log of trial B's placement shows where the area comes from. The
+placer's first timing pass, at 63 % overflow, inserted 852 buffers for 219
+slew violations and 150 long wires (+1.0 % of the cell area) and its
+rebuffering left the area as it was; the second pass, at 19 %, added 80
+buffers and its rebuffering removed 0.4 %. The cells before placement,
+with the port buffers and SRAMs, come to about 24,744 um2 (54.40 %), so
+the wire repair alone takes the grade over the window, and only a
+rebuffering that removes buffers brings it back. The third attempt
+therefore added a third timing pass at 12 % overflow, when the cells are
+nearly spread (``GPL_TIMING_OVERFLOWS = 64 20 12``, commit ``3b21c32``).
+Its rebuffering removed 0.4 % again, and the placement came to 54.41 %,
+inside the window, with -37.2 ps and -4.21 ns against trial B's -67.8 ps
+and -7.23 ns. The trees' setup repair then reached -8.2 ps (trial B:
+-12.4 ps), but global route ended at -46.1 ps and -0.48 ns after its
+repair, against trial B's -5.5 ps and -0.05 ns. On the script's own global
+route 115 endpoints failed, worst -65.0 ps, in classes that trial B did
+not have:
+
+================  ================  ==========  ====  ======  =====  ======
+From              To                Cause       Ends  Worst   Skew   Hop um
+================  ================  ==========  ====  ======  =====  ======
+u_ref_last        u_align_last      skew        8     -65.0   35.9   94
+u_tile            u_tile            skew        17    -51.8   55.7   122
+u_stats           u_stats           skew        5     -32.1   36.9   15
+tile_data port    u_tile            port        20    -17.5   n/a    2
+u_resid           u_resid           skew        4     -16.6   49.2   109
+u_rst_core        u_lanes_gate      skew        1     -16.5   344.5  74
+================  ================  ==========  ====  ======  =====  ======
+
+The first two classes cross the bank wall: the later pass moved cells
+that trial B kept beside the banks, and placement then moved 360 cells off
+the wall against trial B's 183. The setting was taken out again (commit
+``7b8941c``), since the grade's setup closure weighs more than 0.08
+points of utilization. After three attempts the grade's starting
+utilization stays at 54.58 %, a listed miss, and the floorplan check fails
+on its placement. The 1.1 GHz grade's placement is unchanged at 54.18 %,
+and with the setting empty it stayed equal byte for byte to that of the
+1.1 GHz grade's release build (run 16).
 
 6. Trial B: pin registers and repair of every endpoint
 ======================================================

@@ -26,6 +26,9 @@ Run  What                              Stage         WNS (ps)  TNS (ns)  Hold (p
 14   Release 1.1 in one build          sign-off      +8.5      0         +7.7 FF    0         0    25,008
 15   1.2 GHz grade, trial A            global route  -96.2     -7.71     +8.5 FF    0         -    25,353
 15   1.2 GHz grade, trial B            global route  -5.5      -0.05     +11.7 FF   0         -    25,349
+15   1.2 GHz grade, third timing pass  global route  -46.1     -0.48     +12.0 FF   0         -    25,279
+16   Release 1.2, 1.1 GHz grade        sign-off      +8.5      0         +7.7 FF    0         0    25,008
+16   Release 1.2, 1.2 GHz grade        sign-off      -12.0     -0.06     +8.5 FF    0         0    25,196
 ===  ================================  ============  ========  ========  =========  ========  ===  ============
 
 Run 01's area is the synthesized cell area, without SRAMs. Run 11's row is
@@ -36,4 +39,6 @@ detailed route did not finish. Run 06 gives sign-off's figures on the
 extracted, routed design, with propagated clocks, and so do runs 07 and 08.
 Run 09 is a set of analyses of run 08's final database, not a layout run.
 Run 14 rebuilt release 1.1 in one uninterrupted build, to the same
-databases as run 12. Run 15 is the 1.2 GHz grade, timed at 833 ps.
+databases as run 12. Runs 15 and 16 time the 1.2 GHz grade at 833 ps.
+Run 16 is release 1.2, both grades built from its flow; its 1.1 GHz row
+equals run 12's.
