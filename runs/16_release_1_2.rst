@@ -127,15 +127,36 @@ Setup
    port buffer, an ``AND3x1``, a hold delay cell ``HB4xp67`` (104 ps) and
    an ``AO21x1``, and the capture register's strip leaf arrives 47 ps
    before the launch reference. The ECO read the same endpoints above its
-   5-ps margin, so it swapped none of their cells. Why its view of these
-   port paths is some 17 ps kinder than sign-off's was not found in this
-   run; the SDC's port budgets are placed at the clock mean when the SDC
-   is read, and whether the ECO reads the SDC before the extracted wires
-   has not been checked.
+   5-ps margin, so it swapped none of their cells. Its view is kinder
+   because of the order in which it reads its files: ``flow/eco.tcl``
+   reads the SDC (through ``load_corners`` of ``flow/corners.tcl``) before
+   the SPEF, and the SDC places the port budgets at the clock mean
+   (``at_mean_arrival``) as it is read, so the ECO's mean is taken on
+   clock wires without their extracted load. A probe on the grade's final
+   database at SS, with the flow's ``11_hold.spef``, gave the same path
+   +5.1 ps when read in the ECO's order and -12.0 ps, sign-off's figure,
+   with the SPEF read before the SDC:
+
+   .. code-block:: tcl
+
+      # LIB_DIR=build/grade_1200/lib CLK_PERIOD_PS=833 CFG_CLK_PERIOD_PS=1666
+      source flow/corners.tcl
+      define_corners ss
+      # read_liberty -corner ss of every file in $LIB_DIR/slow.list
+      read_db build/grade_1200/final.odb
+      read_spef -corner ss build/grade_1200/11_hold.spef
+      set ::clock_tree_built 1
+      read_sdc constraints/monarch_imd_func.sdc
+      report_checks -to u_tile.entry_data\[0\]\[80\]_reg/D -format end
+
+   The 1.1 GHz grade's ECO reads in the same order; its sign-off margin
+   (+8.5 ps) hid the gap there. The probe was not committed as a script.
 Slew
    All 29 pins (33 at FF) are loads of one net, ``net11338``, which a
    ``BUFx10`` (LVT, ``place11338``) drives to 67 pins. Its far loads see
-   up to 0.363 ns against the 0.32-ns limit. Nothing in the flow checks
+   up to 0.363 ns against the 0.32-ns limit. In the same probe an SLVT
+   driver of the same size brought the worst pin only to 0.354 ns, so the
+   slew comes from the wire and the net must be split. Nothing in the flow checks
    slew after global route's repair, and the 1.1 GHz grade's sign-off
    found no slew over the limit.
 Power and static drop
@@ -231,16 +252,17 @@ its sign-off run fails.
 7. What stays open
 ==================
 
-* Setup of the 1.2 GHz grade on ten tile port paths, worst -12.0 ps, and
-  the cause of the ECO's kinder view of them.
+* Setup of the 1.2 GHz grade on ten tile port paths, worst -12.0 ps. The
+  ECO must read its SPEF before its SDC, which changes a shared script and
+  so needs the 1.1 GHz grade's ECO and sign-off built again.
 * Slew on ``net11338`` of the 1.2 GHz grade, 0.363 ns against 0.32 ns.
 * Starting utilization of the 1.2 GHz grade, 54.58 % against the window's
   54.5 %, after three attempts (run 15, section 5).
 * The grade's ``--release`` run, and a sign-off run after the fixes.
 
 Each fix belongs in a scripted stage on the routed database. The setup
-paths need about 12 ps: the path's ``AND3x1`` and ``AO21x1`` are RVT, and
-its hold delay cell may be made faster if FF hold on these paths allows;
-their hold slack has not been read yet. The
-slew needs the net split or its driver made stronger, with the incremental
-route the ECO already runs for hold buffers.
+paths need about 12 ps: with the ECO's view corrected, its threshold swaps
+reach them (the path's ``AND3x1`` and ``AO21x1`` are RVT), and its hold
+delay cell may be made faster if FF hold on these paths allows; their hold
+slack has not been read yet. The slew needs the net split by buffers placed
+and routed incrementally, as the ECO already does for hold buffers.

@@ -92,8 +92,9 @@ The picture is made by `make image-final GRADE=1200` from the grade's final
 database of run 16 and scaled to 800 pixels wide.
 
 No miss of the grade is known to need an RTL change. Run 16's record gives
-the fix planned for each on the routed database: faster cells on the tile
-port paths, and a stronger driver or a split for the one slow net.
+the fix planned for each on the routed database: the ECO reading its SPEF
+before its SDC, so that its threshold swaps see the tile port paths as
+sign-off does, and buffers that split the one slow net.
 
 ## Status
 
@@ -118,7 +119,10 @@ hand-off folder.
 Known weaknesses, listed in the run 12 record: the re-ordered chains have 6 %
 more flop-to-flop distance and 35 links longer than 60 um; the ECO's check
 for wire ends that stop the incremental route reads only each pin's
-preferred access point. Release 1.1's own build stopped twice and was taken
+preferred access point; the ECO reads its SDC before its SPEF, so the
+port budgets that the SDC places at the clock mean sit on clock wires
+without their extracted load, and on the 1.2 GHz grade it read tile port
+paths 17 ps kinder than sign-off (run 16). Release 1.1's own build stopped twice and was taken
 on after each fix, and run 14 then rebuilt it in one uninterrupted `make
 signoff THREADS=8` from a fresh clone (12,466 s, SIGNOFF PASS, every own
 script passing), with every database equal to run 12's. Run 10 classified
