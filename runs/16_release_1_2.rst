@@ -249,6 +249,18 @@ only setup and slew failed. The rows hold the failing build's figures
 grade passes. ``signoff run --release`` of the grade was not run, since
 its sign-off run fails.
 
+The two misses then went into ``signoff/pending`` under
+``monarch_imd_1200``, each with its reason, and a full ``signoff run
+signoff/monarch_imd_1200.toml`` on the same final database gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN monarch_imd_1200 (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed on the rows written before. ``signoff run
+signoff/monarch_imd.toml --release`` of the 1.1 GHz grade, run again with
+those rows in place, gave SIGNOFF PASS, 29 passed.
+
 7. What stays open
 ==================
 

@@ -102,10 +102,10 @@ The RTL is frozen at commit `048b8b2` (`rtl/`, `sim/` and `design.json`).
 Later RTL changes need a reason from a report, a review or a failing test, and
 go through the ECO rules of the requirements.
 
-The block is **signed off** as release 1.1: `make signoff` gave SIGNOFF PASS
-for run 12 (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+The block is **signed off** as release 1.1, and so is release 1.2's 1.1 GHz
+grade (run 16): `make signoff` gave SIGNOFF PASS for run 12 (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
 record had nothing to judge), and every own script passed. `signoff/pending`
-is empty.
+holds only the 1.2 GHz grade's two open items.
 
 Closed: the full-size RTL, its reference model and the self-checking testbench
 (12 runs, every record and counter checked against the model), coverage and
@@ -137,8 +137,10 @@ passing, and `signoff run --release` passed. The 1.2 GHz grade is routed
 with no router violation, but its sign-off failed on setup (-12.0 ps on ten
 tile port paths), on slew (one net) and, until `e19c9ad`, on the workload's
 period for power; its starting utilization stays 0.08 points over the
-window. Its `signoff/pending` is empty, so the grade stands failed, not
-open.
+window. Its setup and slew misses stand in `signoff/pending` with their
+reasons, and its full sign-off run with them gave SIGNOFF OPEN (27 passed;
+open: slack, electrical). The 1.1 GHz grade's `--release` run gave SIGNOFF
+PASS again with those rows in place, since they name only the grade.
 
 ## Releases
 
