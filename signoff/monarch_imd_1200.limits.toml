@@ -9,7 +9,8 @@ cells = 100000                      # twice the planned 50,000: synthesis settin
 ir_drop_pct = 3                     # static drop per rail
 
 [routing]
-top_layer = "M7"                    # signals on M1 to M7; M8 and M9 carry the top's grid
+top_layer        = "M7"             # signals on M1 to M7
+top_supply_layer = "M7"             # the block's own grid ends on M7; M8 and M9 carry the SoC top's grid
 
 [power]
 macro_mw = { fakeram_256x128 = 4.37 }  # each SRAM taken as 4 mW at 1.1 GHz, scaled to 1.2 GHz and rounded up
