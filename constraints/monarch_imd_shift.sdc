@@ -46,32 +46,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-
-# The tester drives rst_n without reference to clk. In scan mode it bypasses
-# the synchronizer and reaches the reset logic of every clk register. The
-# zero input delay just ties the port to clk, so that check_setup sees it
-# constrained, and the maximum delay below replaces its setup check.
-set_input_delay 0 -clock clk [get_ports rst_n]
-
-# Bound for the asynchronous reset, one shift period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
-
-# An asynchronous edge has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
-
-# cfg_rst_n likewise reaches every cfg_clk register in scan mode, and is tied
-# to cfg_clk for check_setup.
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-
-# Bound for the asynchronous reset, one shift period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
-
-# An asynchronous edge has no hold relation to cfg_clk.
-set_false_path -hold -from [get_ports cfg_rst_n]
-
-# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
@@ -82,8 +56,11 @@ source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
-# Scan, south
-set scan_pins_in  [get_ports {scan_en scan_in*}]
+# Scan and resets, south. In scan mode both resets bypass their
+# synchronizers and reach the synchronous reset logic of every register as
+# data, so the tester moves them like any other pin and they get the same
+# setup and hold budgets.
+set scan_pins_in  [get_ports {scan_en scan_in* rst_n}]
 set scan_pins_out [get_ports scan_out*]
 set_input_delay  {*}$core -max 1000 $scan_pins_in
 set_input_delay  {*}$core -min 0    $scan_pins_in
@@ -98,8 +75,8 @@ set_input_delay  {*}$core -min 0    $core_in
 set_output_delay {*}$core -max 1000 $core_out
 set_output_delay {*}$core -min 0    $core_out
 
-# AXI4-Lite register bank
-set axi_in  [get_ports -filter "direction == input"  s_axi_*]
+# AXI4-Lite register bank and its reset
+set axi_in  [get_ports -filter "direction == input"  {s_axi_* cfg_rst_n}]
 set axi_out [get_ports -filter "direction == output" s_axi_*]
 set_input_delay  {*}$config -max 1000 $axi_in
 set_input_delay  {*}$config -min 0    $axi_in

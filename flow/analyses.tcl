@@ -26,8 +26,8 @@ foreach path [list $odb_file $spef_file $positions $::env(LIB_DIR)/slow.list] {
 source $root/flow/read_libs.tcl
 read_db $odb_file
 set ::clock_tree_built 1
-read_sdc $root/constraints/monarch_imd_func.sdc
 read_spef $spef_file
+read_sdc $root/constraints/monarch_imd_func.sdc
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]

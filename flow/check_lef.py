@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 FLOW_DIR = Path(__file__).resolve().parent
-SUPPLY_LAYER = "M9"
+SUPPLY_LAYER = "M7"
+TOP_LAYER_INDEX = 9
 EPSILON = 1e-4
 
 # Statements that carry nothing this check needs
@@ -260,6 +261,16 @@ for index in range(1, top_layer + 1):
         errors.append(f"no obstruction on {layer}")
     print(f"  obstruction {layer:4s} {len(boxes):4d} shapes  {share:5.1f} % of the die  "
           f"{'PASS' if boxes else 'FAIL'}")
+
+# Layers above the block's own: nothing of the block, pin or obstruction
+
+shapes = obstructions + [shape for pin in pins.values() for shape in pin["shapes"]]
+for index in range(top_layer + 1, TOP_LAYER_INDEX + 1):
+    layer = f"M{index}"
+    count = sum(1 for shape_layer, _ in shapes if shape_layer == layer)
+    if count:
+        errors.append(f"{count} shapes on {layer}, which is left to the SoC's grid")
+    print(f"  free {layer:4s}        {count:4d} shapes  {'PASS' if not count else 'FAIL'}")
 
 # Supply pins
 

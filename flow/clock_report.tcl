@@ -16,11 +16,14 @@ close $list_file
 
 read_db $::env(IN_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/monarch_imd_func.sdc
-source $::env(SET_RC_TCL)
+# A SPEF goes in ahead of the SDC, so that the port budgets that the SDC
+# places at the clock mean see the extracted clock wires.
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
-} else {
+}
+read_sdc constraints/monarch_imd_func.sdc
+source $::env(SET_RC_TCL)
+if {![info exists ::env(SPEF)]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

@@ -9,8 +9,12 @@ suppress_message STA 1212
 # reference pin, so every port was timed from an ideal clock edge (SS setup
 # -231 ps at tile_ready and hold -396 ps at the scan inputs on 8_tree.odb).
 # The corners are named ss and ff. The SRAM has only its typical view,
-# which serves in both.
-proc load_corners {odb mode corners} {
+# which serves in both. A SPEF for one corner is read ahead of the SDC,
+# because at_mean_arrival fixes each port budget at the clock mean of the
+# wires present when the SDC is read: read after it, the extracted clock
+# wires moved the register clocks but left the budgets at the estimate
+# (+5.1 ps at SS where sign-off read -12.0 ps on the same database).
+proc load_corners {odb mode corners {spef ""}} {
   set tags [dict create slow ss fast ff]
   define_corners {*}[lmap corner $corners {dict get $tags $corner}]
   foreach corner $corners {
@@ -22,6 +26,9 @@ proc load_corners {odb mode corners} {
   }
 
   read_db $odb
+  if {$spef ne ""} {
+    read_spef -corner [dict get $tags $corners] $spef
+  }
   set ::clock_tree_built 1
   read_sdc constraints/monarch_imd_$mode.sdc
 }

@@ -10,8 +10,7 @@
 # differ on some cells, timing crashed after the first swap.
 
 source flow/corners.tcl
-load_corners $::env(IN_ODB) $::env(ECO_MODE) slow
-read_spef -corner ss $::env(SPEF)
+load_corners $::env(IN_ODB) $::env(ECO_MODE) slow $::env(SPEF)
 report_corners "eco: $::env(ECO_MODE) mode, before"
 
 set faster [dict create R L L SL]

@@ -89,8 +89,7 @@ proc boundary_stub_nets {block} {
 if {$step eq "find"} {
   set corner $::env(ECO_CORNER)
   set tag [dict get {slow ss fast ff} $corner]
-  load_corners $::env(IN_ODB) $::env(ECO_MODE) $corner
-  read_spef -corner $tag $::env(SPEF)
+  load_corners $::env(IN_ODB) $::env(ECO_MODE) $corner $::env(SPEF)
   report_corners "eco hold: $::env(ECO_MODE) mode at [string toupper $tag]"
 
   set ends [find_timing_paths -path_delay min -corner $tag -slack_max $margin \
@@ -124,8 +123,7 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-load_corners $::env(IN_ODB) func slow
-read_spef -corner ss $::env(SPEF)
+load_corners $::env(IN_ODB) func slow $::env(SPEF)
 if {[dict size $deficits] == 0} {
   puts "eco hold: no endpoint under $margin ps, database unchanged"
   write_db $::env(OUT_ODB)

@@ -68,7 +68,7 @@ def show(name, fill, frame, dither):
 show("OUTLINE", 0x34405a, 0x5a6a88, 0)
 show("PLACEMENT_BLK", 0xd03030, 0xff4040, 5)
 show("M4.BLK", 0xd03030, 0xff8080, 1)
-show("M9", 0x806020, 0xa08040, 9)
+show("M7.PIN", 0x806020, 0xa08040, 9)
 show("M4.PIN", 0x40e040, 0x40e040, 0)
 show("M5.PIN", 0x40e040, 0x40e040, 0)
 for lane, color in zip(sorted(lane_layers), (0xffd000, 0xff7000, 0x00e0ff, 0xff40ff, 0x80ff00, 0xffffff, 0x4080ff, 0xff0080)):

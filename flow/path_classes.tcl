@@ -14,12 +14,17 @@ if {$::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+# A SPEF goes in ahead of the SDC, so that the port budgets that the SDC
+# places at the clock mean see the extracted clock wires.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 read_sdc constraints/monarch_imd_$mode.sdc
 source $::env(SET_RC_TCL)
 # A globally routed database is routed again here, with the flow's layers,
 # so that its wires are the global route's and not the placement estimate.
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  # read above
 } elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
   set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_ADJUSTMENT)

@@ -141,7 +141,7 @@ detailed_placement
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals stay on M2 to M7. M8 and M9 carry only the supply grid of the top.
+# Signals stay on M2 to M7. M8 and M9 are left to the SoC's supply grid.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_ADJUSTMENT)
 set_routing_layers -signal $signal_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

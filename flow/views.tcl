@@ -32,13 +32,49 @@ set ::clock_tree_built 1
 # Abstract and netlist, or the constraints of one mode
 # ----------------------------------------------------------------------------
 
-# The abstract obstructs every occupied layer over the whole die. On M9 the
-# block holds only its supply straps, which are the pins the SoC grid lands
-# on, so the M9 obstruction is dropped to leave those straps open to it.
+# The abstract obstructs every occupied layer over the whole die, M1 to M7.
+# The supply pins are the M7 straps, where the SoC's M8 straps drop their
+# vias, so on M7 the obstruction leaves each strap open with the layer's
+# widest spacing (0.072 um) around it. M8 and M9 hold nothing of the block.
 if {$view eq "abstract"} {
-  set supply_layer M9
+  set supply_layer M7
   set bloated $view_dir/monarch_imd_bloated.lef
   write_abstract_lef -bloat_occupied_layers $bloated
+
+  set block     [ord::get_db_block]
+  set dbu       [$block getDbUnitsPerMicron]
+  set die       [$block getDieArea]
+  set clearance [expr {round(0.072 * $dbu)}]
+  set open_rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $supply_layer} {
+            continue
+          }
+          set hole [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+          set pieces {}
+          foreach rect $open_rects {
+            lassign $rect x0 y0 x1 y1
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+              lappend pieces $rect
+              continue
+            }
+            set mx0 [expr {max($x0, $hx0)}]
+            set mx1 [expr {min($x1, $hx1)}]
+            if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
+            if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
+            if {$hy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $hy0] }
+            if {$hy1 < $y1} { lappend pieces [list $mx0 $hy1 $mx1 $y1] }
+          }
+          set open_rects $pieces
+        }
+      }
+    }
+  }
 
   set source [open $bloated]
   set abstract [open $view_dir/monarch_imd.lef w]
@@ -51,10 +87,18 @@ if {$view eq "abstract"} {
       LAYER { set layer [lindex $words 1] }
       END   { if {$section eq "OBS" && [llength $words] == 1} { set section "" } }
     }
-    if {$section eq "OBS" && $layer eq $supply_layer && [lindex $words 0] in {LAYER RECT POLYGON}} {
+    if {$section eq "OBS" && $layer eq $supply_layer && [lindex $words 0] in {RECT POLYGON}} {
       continue
     }
     puts $abstract $line
+    if {$section eq "OBS" && [lindex $words 0] eq "LAYER" && $layer eq $supply_layer} {
+      foreach rect $open_rects {
+        lassign $rect x0 y0 x1 y1
+        puts $abstract [format "     RECT  %g %g %g %g ;" \
+          [expr {double($x0 - [$die xMin]) / $dbu}] [expr {double($y0 - [$die yMin]) / $dbu}] \
+          [expr {double($x1 - [$die xMin]) / $dbu}] [expr {double($y1 - [$die yMin]) / $dbu}]]
+      }
+    }
   }
   close $source
   close $abstract

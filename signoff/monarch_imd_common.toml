@@ -81,4 +81,4 @@ reason = "outside reset pins, each taken through its own two-flop synchronizer"
 scheme = "other"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["shift"]
-reason = "in scan mode the resets bypass the synchronizers and are driven by the tester"
+reason = "in scan mode the resets bypass the synchronizers and reach the registers as data, timed like every other tester pin against the clock mean for setup and hold"
