@@ -9,9 +9,11 @@ The implementation plan was reviewed before design work by readers who had no
 part in it, with only the requirements and the plan in hand. Each finding below
 was shown with a concrete failing case. R1 to R14 come from the first review,
 S1 to S5 from a second reading of the plan against the requirements, O1 to
-O4 from a reading of the 54 % outline change against the requirements, and G1
+O4 from a reading of the 54 % outline change against the requirements, G1
 to G5 from a reading of the 1.2 GHz speed grade's plan against the
-requirements. The
+requirements, and H1 to H4 from a reading of release 1.1's RTL, grid and
+shift constraints against the requirements and the interface description.
+The
 fix column gives what the specification now says, and the last column names the
 test or run that covers it (bench runs are named by their plusargs).
 
@@ -258,3 +260,40 @@ test or run that covers it (bench runs are named by their plusargs).
        SoC's remaining share for each grade.
      - ``ir`` check of each grade (run 16: 1.45 % and 2.28 % on VDD) and
        the integration notes, which give the SoC's share for each grade
+   * - H1
+     - A last-of-window job is cut short by the next window's first job,
+       whose header ends it. That job then starts in the still open window
+       and runs, with the rest of its window, on the previous window's
+       pixels.
+     - Serious
+     - A first-of-window job whose number differs from the open window's
+       closes it as a started last-of-window job would. The window is
+       released once the jobs started in it have ended, which counts in
+       WINDOWS_DROPPED, and the job waits for a fresh window.
+     - Bench ``test=window_cut``, which fails on release 1.1's RTL, and the
+       ``framing`` case generated again from the reference model
+   * - H2
+     - STATUS.queued reads 1 while the only job runs, because it showed
+       that the queue's head was valid, not that a complete job waited.
+     - Minor
+     - The bit shows a complete job that has not started.
+     - Bench ``test=status_queued``, which fails on release 1.1's RTL
+   * - H3
+     - The block's grid reached M8 and M9, which the requirements leave to
+       the SoC top's grid, and its abstract obstructed M8.
+     - Serious
+     - The grid ends on M7, whose straps are the supply pins. Each bank's
+       M6 rows run across the core to join the wall columns. The abstract
+       leaves M8 and M9 free and the supply straps open on M7.
+     - ``routing`` (top supply layer), ``grid`` and ``ir`` checks of run 17,
+       and the abstract check of ``make handoff``
+   * - H4
+     - In shift mode the resets reach the reset logic of every register as
+       data, but the shift SDC kept the functional mode's hold false path
+       and 5 ns maximum delay on both reset ports, so no hold check saw a
+       capture pattern that moves a reset.
+     - Serious
+     - Both reset ports have the tester pins' budgets in shift mode, for
+       setup and hold against the clock mean, and hold is repaired there.
+       The functional mode keeps its exceptions.
+     - ``slack`` and ``exceptions`` checks of run 17 in shift mode

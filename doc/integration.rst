@@ -34,8 +34,9 @@ Scan, resets and clocks  South  45 to 55 %  M5     22     1.200
 
 The south middle group runs west to east in the order ``scan_in``,
 ``scan_mode``, ``scan_en``, ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``,
-``scan_out``. The LEF abstract carries the pins, obstructions on M1 to M8
-over the whole block, and the supply straps on M9 (section 7).
+``scan_out``. The LEF abstract carries the pins, obstructions on M1 to M6
+over the whole block, obstructions on M7 everywhere but around the supply
+pins (section 7), and nothing on M8 or M9.
 
 The SoC's thermal and process monitor sits in an 18 x 18 um keep-out centred
 at 40 % of the die width and 55 % of its height (x 100.037 to 118.037 um,
@@ -98,8 +99,9 @@ DMA and motion search must then restart with a window-start command and a
 first-of-window job. The exact cycles are given in the Monarch-IMD
 specification, section on clocks and resets.
 
-In ``scan_mode`` the resets bypass their synchronizers and are driven by the
-tester.
+In ``scan_mode`` the resets bypass their synchronizers and reach the
+registers' reset logic as data, so the tester drives them like every other
+pin, with the budgets of section 6.
 
 5. Test
 =======
@@ -145,21 +147,25 @@ Signals route on M1 to M7 inside the block.
 7. Power
 ========
 
-The block carries the M8 and M9 grid of its own hierarchy. Its supply pins
-``VDD`` and ``VSS`` are 1.6-um straps on M9, in VSS and VDD pairs 3.2 um
-apart that repeat every 20.72 um, one pair centred over each bank column of
-the wall. The first VSS strap is centred 14.752 um from the core's west edge
-(15.832 um from the die's), and there are 13 pairs. The SoC's M9 straps must
-land on these. M8 carries 1.6-um pairs every 21.6 um, centred on the core
-height. Below them are M7 straps at 21.6 um, M5 and M6 straps at 5.4 um, and
-M1 and M2 rails, with a grid of its own over each SRAM.
+The block's grid ends on M7, and M8 and M9 are left to the SoC's grid. The
+supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide and
+running from y 1.071 to 169.299 um. They come in VSS and VDD pairs, 0.672 um
+apart centre to centre, that repeat every 20.72 um, one pair centred over
+each bank column of the wall. The first VSS strap of that series is centred
+at x 17.096 um from the die's west edge, and there are 13 pairs. One more
+pair stands in the strip west of the wall, with VDD centred at x 3.728 um
+and VSS at 4.432 um. The SoC's M8 straps must cross these pins and drop
+vias on each of them, at a pitch of 21.6 um or less along each pin. Below
+M7 are M5 and M6 straps at 5.4 um and M1 and M2 rails, with a grid of its
+own over each SRAM.
 
-Static drop inside the block, from its M9 pins to the cells, is held to 3 %
-of the supply per rail, with each SRAM counted as 4 mW at 1.1 GHz. In run 12
-it was 1.45 % on VDD and 1.24 % on VSS, worst at the SRAM
-``u_ref_last.g_bank[0]``, at 98.1 mW of total power at the workload. Drops in
-the levels add, so the SoC's own grid may use what remains
-of the 3 % at the block's M9 pins, that is 1.5 % of the supply.
+Static drop inside the block is measured from its M7 pins, each fed along
+its whole length, and is held to 3 % of the supply per rail with each SRAM
+counted as 4 mW at 1.1 GHz. In run 17 it was DROP_VDD % on VDD and DROP_VSS %
+on VSS, at POWER_MW mW of total power at the workload. Drops in the levels
+add, so the SoC's grid, from its bumps through M9 and M8 and the vias onto
+the block's pins, may use what remains of the 3 %, that is SHARE_VDD % of the
+supply on VDD and SHARE_VSS % on VSS.
 
 8. Views
 ========

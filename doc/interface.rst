@@ -117,9 +117,9 @@ A zero-mode candidate uses the vector (0, 0) whatever its word holds.
 2.2 Job assembly
 ----------------
 
-The job queue holds the job being assembled and one complete job.
-``job_ready`` is low while both are held. The words are assembled by these
-rules:
+A two-word input buffer precedes the job queue, which holds the job being
+assembled and one complete job. ``job_ready`` is low while the buffer is full.
+The words are assembled by these rules:
 
 * A job is complete when its last candidate word is taken, or with an empty
   mask when its header is taken.
@@ -234,7 +234,9 @@ flags act as for any other job. A job starts only when a record slot is free.
 5. Decision port
 ================
 
-Records leave in job order through a four-entry record FIFO. Because a job
+Records leave in job order through a record FIFO of four entries, the record
+offered on ``dec_data`` included. ``dec_valid`` stays high, and ``dec_data``
+unchanged, until the record is taken. Because a job
 starts only when a slot is guaranteed, the datapath never stalls on
 ``dec_ready``. A stalled decision port does stall the window release, and with
 it the tile port. ``dec_data`` is defined only while ``dec_valid`` is high. The
@@ -294,7 +296,7 @@ Address  Name             Access  Reset         Content
 0x004    CONFIG           RW      0x00000FFF    Candidate and mode enables (below)
 0x008    THRESH           RW      0x00000266    Skip and transform shifts (below)
 0x00C    STATUS           RO                    Window and queue state (below)
-0x020    JOBS             RO      0             Header words taken at the job port
+0x020    JOBS             RO      0             Header words passed on by the job input buffer
 0x024    RECORDS          RO      0             Records taken at the decision port
 0x028    EVALS            RO      0             Evaluations started
 0x02C    OUT_OF_WINDOW    RO      0             Candidates rejected by the window check
@@ -331,7 +333,8 @@ Each counter counts the events listed below, once per event.
 ================  ==========================================================================
 Counter           Events
 ================  ==========================================================================
-JOBS              Every word with bit 63 set taken at the job port, discarded or not
+JOBS              Every word with bit 63 set that leaves the job input buffer, discarded
+                  or not
 RECORDS           Every record taken at the decision port
 EVALS             Every evaluation (candidate and kernel) that starts
 OUT_OF_WINDOW     Every present and enabled candidate of a started job that fails the window
@@ -339,15 +342,16 @@ OUT_OF_WINDOW     Every present and enabled candidate of a started job that fail
 BEATS_DROPPED     Every source beat with row 64 or more, or group 4 or more, taken while loading
 BEATS_DISCARDED   Every pixel beat or complete command taken while idle, and every command
                   with an unknown code
-JOBS_DISCARDED    Every word discarded after a core reset, every candidate word with no job
-                  open, every partial job ended by a header, every complete job discarded by
-                  the window framing, and every first-of-window job that runs in an open window
+JOBS_DISCARDED    Every word leaving the job input buffer that is discarded after a core
+                  reset, every candidate word leaving it with no job open, every partial
+                  job ended by a header, every complete job discarded by the window
+                  framing, and every first-of-window job that runs in an open window
 WINDOWS_DROPPED   Every held window released because a job carried a newer number
 ================  ==========================================================================
 
 Counter values are compared once the traffic has drained (no job queued, no
-record pending, the tile input buffer empty). A read during traffic returns a
-count from a cycle close to the access.
+record pending, the tile input buffer empty). A read counts the events up to
+the second ``clk`` edge before the edge that takes the address.
 
 7. Requests that meet
 =====================
@@ -418,14 +422,17 @@ Item                        Outcome
 Job words                   Queued words and jobs in progress are lost, including words taken at e3,
                             and a lost job gives no record. After release the port discards words
                             until a first-of-window header
-Tile beats                  Beats taken up to e3 may or may not reach the SRAMs. The window state
+Tile beats                  Pixel beats taken at e1 or later, or waiting in the input buffer for a
+                            release at e1 or later, may or may not reach the SRAMs. Earlier pixel
+                            beats are written. The window state
                             returns to idle with number 0, and the port discards beats until a start
                             command
 Records                     A record taken at e3 or earlier is delivered. Records still in the FIFO
                             are lost
 SRAM contents               Kept. A held window must be framed again by a start and a complete command
                             before jobs run, and rows that were being written must be loaded again
-Counters                    Read 0 from e4 on
+Counters                    Read 0 when the read is taken after e4. A read taken at e4 returns the
+                            count before the reset
 CONFIG, THRESH and AXI      Not affected
 ==========================  ==========================================================================
 
@@ -436,8 +443,9 @@ A configuration reset returns CONFIG and THRESH to their reset values at e4 of
 ``cfg_clk`` and drops any AXI transaction in flight. A write response or read
 data taken at e3 or earlier is delivered. The master is reset with the slave,
 as AXI4-Lite requires, so nothing is replayed. Jobs already taken keep the
-values sampled at their headers, and a header taken between e1 and e4 samples
-either the old or the reset values. The core, the counters and the data ports
+values sampled at their headers, and a header taken at e1 to e4 samples the
+values held before e1, those of a write performed at e1 to e3, or the reset
+values. The core, the counters and the data ports
 are not affected.
 
 8.4 First cycle after a reset

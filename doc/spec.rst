@@ -533,23 +533,20 @@ under 5 um blocked) and a routing blockage on M1 to M4 over the 18 x 18 um.
 9. Power
 ========
 
-The grid has M1 and M2 followpins, M5 and M6 straps, sparse M7 straps to join
-M6 to M8, and M8 and M9 straps of 1.6 um in VSS and VDD pairs. The block is the
-top of its own hierarchy, so it carries the M8 and M9 grid, with its supply pins
-on M9 where the SoC's grid meets it. Each SRAM gets M5 straps over its M4
-supply stripes, its own M7 straps, and M6 straps that are kept sparse over the
-bank wall for the read wires. Signals are routed on M1 to M7.
+The grid has M1 and M2 followpins, M5 and M6 straps at 5.4 um, and M7 straps
+in VSS and VDD pairs at the bank pitch (20.72 um), one pair centred on each
+wall column. The block's grid ends on M7, and M8 and M9 carry the SoC top's
+grid. The M7 straps are the block's supply pins, where the SoC's M8 straps
+drop their vias. Each SRAM gets M5 straps over its M4 supply stripes and M6
+straps that are kept sparse over the bank wall for the read wires. Those M6
+straps lie on every fourth core M6 row, and each such row runs across the
+whole core, because with no M8 in the block nothing else joins the wall
+columns, the strip west of the wall and the logic east of it. Signals are
+routed on M1 to M7.
 
-Most of the drop to a bank comes down the top layers, not through M6. In run
-06 (M8 and M9 at 43.2 um) the two bank columns with no M9 strap above them
-drew their 10 mA along M8, which carried 1.8 points of the 3.56 % drop at the
-worst bank, and the SRAM grid's M7 carried 1.4. The M9 pairs therefore repeat
-at the bank pitch (20.72 um) with one pair centred on each wall column, and
-M8 is at 21.6 um, centred on the core height. The offsets are derived from
-the core and the bank positions when the grid is built. On run 06's layout
-this grid gave 1.92 % on VDD and 1.22 % on VSS. With M9 kept at 43.2 um and
-M8 at 21.6 um the drop was 2.83 %, too close to the limit. On run 12's own
-layout, at 98.1 mW, the drop is 1.45 % on VDD and 1.24 % on VSS.
+The static drop is measured from the M7 pins, each fed along its length. On
+run 17's own layout, at POWER_MW mW, it is DROP_VDD % on VDD and DROP_VSS % on
+VSS. The integration notes give the SoC's share of the 3 %.
 
 The power figures are listed below. They are estimates, and the SRAM figure
 rests on the requirement, not on a characterized view.
