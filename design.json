@@ -72,7 +72,7 @@
       "+test=alternate +seed=7",
       "+test=random_light +seed=8",
       "+test=random_heavy +seed=9",
-      "+test=framing +seed=10",
+      "+test=window_cut +seed=10",
       "+test=core_reset +seed=11"
     ]
   },

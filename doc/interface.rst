@@ -192,7 +192,8 @@ is full. Beats are never lost or reordered. A release returns the state to idle,
 so the beats that follow a held window must begin with a start command.
 
 The window is released when the record of the job flagged last-of-window is
-taken at the decision port, or when a first-of-window job drops it (section 4).
+taken at the decision port, or when a first-of-window job drops or closes it
+(section 4).
 A full load is a start command, 256 source beats, 1,024 beats of each reference
 window and a complete command (2,306 beats).
 
@@ -201,23 +202,27 @@ window and a complete command (2,306 beats).
 
 Jobs run in the order they complete at the job port. A held window that no job
 has used yet is fresh. A window is open for jobs from the start of the first
-job that runs in it until the start of its last-of-window job. The job at the
-head of the queue is handled as shown below, in the order of the rows.
+job that runs in it until the start of its last-of-window job, or until a
+first-of-window job of another number closes it. The job at the head of the
+queue is handled as shown below, in the order of the rows.
 
-======================================  ===================================================================
-Condition                               Outcome
-======================================  ===================================================================
-Discarding after an older window        Discarded and counted, discarding ends after a last-of-window job
-Window open                             Starts in the open window. If it is flagged first-of-window, one
-                                        event is also counted in JOBS_DISCARDED
-Not first-of-window                     Discarded and counted in JOBS_DISCARDED
-First-of-window, no fresh held window   Waits
-d = 0                                   Starts, the window is now used and open
-d = 1 to 7                              The held window is dropped (released, counted in WINDOWS_DROPPED),
-                                        and the job keeps waiting for the next fresh window
-d = 8 to 15                             Discarded and counted, and discarding starts unless the job is
-                                        also flagged last-of-window
-======================================  ===================================================================
+==========================================  ===================================================================
+Condition                                   Outcome
+==========================================  ===================================================================
+Discarding after an older window            Discarded and counted, discarding ends after a last-of-window job
+Window open, first-of-window, d = 1 to 15   The window closes for jobs and is released (counted in
+                                            WINDOWS_DROPPED) once every evaluation started in it has ended.
+                                            The job stays at the head and is handled by the rows below
+Window open                                 Starts in the open window. If it is flagged first-of-window, one
+                                            event is also counted in JOBS_DISCARDED
+Not first-of-window                         Discarded and counted in JOBS_DISCARDED
+First-of-window, no fresh held window       Waits
+d = 0                                       Starts, the window is now used and open
+d = 1 to 7                                  The held window is dropped (released, counted in WINDOWS_DROPPED),
+                                            and the job keeps waiting for the next fresh window
+d = 8 to 15                                 Discarded and counted, and discarding starts unless the job is
+                                            also flagged last-of-window
+==========================================  ===================================================================
 
 Here d = (job window number - held window number) mod 16. Discarded jobs give
 no record. While discarding, each job up to and including the next
@@ -225,6 +230,13 @@ last-of-window job is discarded and counted, including jobs flagged
 first-of-window. When a last-of-window job starts, the window closes for jobs,
 and it stays held until that job's record is taken. The next first-of-window
 job therefore waits for that release and a new window-complete.
+
+A first-of-window job of another number closes the open window in the same
+way, for example after the window's last-of-window job was cut short at the
+job port (section 2.2). No record is then due to release the window, so it is
+released as soon as the jobs started in it no longer read it, and the job
+waits for the next fresh window. Records of those jobs may still be in the
+record FIFO at the release.
 
 A started job gives exactly one record, computed as in the Monarch-IMD
 specification, section 3. A job whose size code is reserved, or whose block
@@ -287,9 +299,9 @@ domain and are cleared only by the configuration reset. The counters live in
 the ``clk`` domain, are 32 bits wide, wrap, and are cleared only by the core
 reset.
 
-=======  ===============  ======  ============  ==============================================
+=======  ===============  ======  ============  ===========================================================================
 Address  Name             Access  Reset         Content
-=======  ===============  ======  ============  ==============================================
+=======  ===============  ======  ============  ===========================================================================
 0x000    ID               RO                    [31:16] revision 0x0001, [7:0] ``LANES``
 0x004    CONFIG           RW      0x00000FFF    Candidate and mode enables (below)
 0x008    THRESH           RW      0x00000266    Skip and transform shifts (below)
@@ -301,8 +313,8 @@ Address  Name             Access  Reset         Content
 0x030    BEATS_DROPPED    RO      0             Source beats outside the superblock
 0x034    BEATS_DISCARDED  RO      0             Beats with no window loading, unknown commands
 0x038    JOBS_DISCARDED   RO      0             Job framing events
-0x03C    WINDOWS_DROPPED  RO      0             Held windows released unused
-=======  ===============  ======  ============  ==============================================
+0x03C    WINDOWS_DROPPED  RO      0             Held windows released because a first-of-window job carried another number
+=======  ===============  ======  ============  ===========================================================================
 
 The fields of CONFIG, THRESH and STATUS are given below.
 
@@ -342,7 +354,8 @@ BEATS_DISCARDED   Every pixel beat or complete command taken while idle, and eve
 JOBS_DISCARDED    Every word discarded after a core reset, every candidate word with no job
                   open, every partial job ended by a header, every complete job discarded by
                   the window framing, and every first-of-window job that runs in an open window
-WINDOWS_DROPPED   Every held window released because a job carried a newer number
+WINDOWS_DROPPED   Every held window released because a first-of-window job carried another
+                  number, unused (d = 1 to 7) or open (section 4)
 ================  ==========================================================================
 
 Counter values are compared once the traffic has drained (no job queued, no
@@ -370,7 +383,10 @@ Decision port stalled                                  Records collect in the FI
 Header before the job is complete                      The partial job is discarded and counted, the header starts a new job
 Candidate word with no job open                        Discarded and counted
 Job without the first flag and no window open          Discarded and counted
-First-of-window job while a window is open             Runs in the open window and counts one event in JOBS_DISCARDED
+First-of-window job while a window is open             With the open window's number it runs there and counts one event in
+                                                       JOBS_DISCARDED. With another number the window closes and is released
+                                                       once the jobs started in it have ended their evaluations (counted in
+                                                       WINDOWS_DROPPED), and the job waits for the next fresh window
 Window numbers differ                                  Section 4 (held window dropped for d = 1 to 7, job discarded for 8 to 15)
 Reserved size code, or block outside the superblock    Record with found = 0, no evaluation, nothing counted in OUT_OF_WINDOW
 Empty candidate mask                                   The job is complete on its header and gives a record with found = 0

@@ -334,8 +334,10 @@ The window is framed. Tile beats are written while the window is loading, and
 the window-complete command makes it held. Jobs read only a held window, and
 beats that arrive while it is held wait in the tile input buffer. The window is
 released when the record of the job flagged last-of-window is taken at the
-decision port, or when a newer job drops it unused. Tile writes and job reads
-therefore never meet, and every job reads exactly the window loaded for it.
+decision port, when a newer job drops it unused, or when a first-of-window job
+of another number closes it and every evaluation started in it has ended. Tile
+writes and job reads therefore never meet, and every job reads exactly the
+window loaded for it.
 A full reload is 2,304 beats (256 source, 1,024 last, 1,024 golden). The rules
 for each beat and job are given in the Monarch-IMD interface description,
 sections 3 and 4.

@@ -833,6 +833,11 @@ class MonarchModel:
             self.discarding = not job.last
             return True
 
+        if self.window_open and job.first and job.window != self.window_id:
+            self.counters["windows_dropped"] += 1
+            self._release()
+            return True
+
         if self.window_open:
             self.complete_jobs.popleft()
             if job.first:

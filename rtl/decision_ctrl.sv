@@ -422,6 +422,10 @@ module decision_ctrl
       assert (fifo_count != 2'd3 || fifo_pop)
         else $error("decision_ctrl: record FIFO overflow");
     end
+    if (rst_core_n && window_drop) begin
+      assert (!window_release && !(dec_transfer && dec_window_last))
+        else $error("decision_ctrl: window released twice");
+    end
   end
 
 endmodule

@@ -264,6 +264,7 @@ module eval_sequencer
 
   logic       job_started;
   logic       window_used;
+  logic       window_closing;
   logic       skipping;
   logic       gate_ready;
   logic       window_fresh;
@@ -272,6 +273,8 @@ module eval_sequencer
   logic       action_start;
   logic       action_discard;
   logic       action_drop;
+  logic       action_close;
+  logic       close_release;
   logic       empty_done;
   logic       build_enable;
   logic       pick_last;
@@ -285,11 +288,15 @@ module eval_sequencer
     action_start   = 1'b0;
     action_discard = 1'b0;
     action_drop    = 1'b0;
+    action_close   = 1'b0;
     if (gate_ready) begin
       if (skipping) begin
         action_discard = 1'b1;
       end else if (window_open) begin
-        action_start = credit_available;
+        if (job_first && window_distance != 4'd0)
+          action_close = 1'b1;
+        else
+          action_start = credit_available;
       end else if (!job_first) begin
         action_discard = 1'b1;
       end else if (window_fresh) begin
@@ -304,22 +311,30 @@ module eval_sequencer
   end
 
   assign job_start   = action_start;
-  assign window_drop = action_drop;
+  assign window_drop = action_drop | close_release;
   assign job_pop     = action_discard | empty_done | (build_enable & pick_last);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       window_open          <= 1'b0;
       window_used          <= 1'b0;
+      window_closing       <= 1'b0;
       skipping             <= 1'b0;
       ev_window_dropped    <= 1'b0;
       ev_framing_discarded <= 1'b0;
     end else begin
-      ev_window_dropped    <= action_drop;
+      ev_window_dropped    <= action_drop | close_release;
       ev_framing_discarded <= action_discard | (action_start & framing_event);
 
       if (action_start)
         window_open <= !job_last;
+      else if (action_close)
+        window_open <= 1'b0;
+
+      if (action_close)
+        window_closing <= 1'b1;
+      else if (close_release)
+        window_closing <= 1'b0;
 
       if (window_state != WINDOW_HELD)
         window_used <= 1'b0;
@@ -368,6 +383,7 @@ module eval_sequencer
   logic [1:0] pick_kernel;
   logic       eval_start;
   logic       desc_valid;
+  logic       pipeline_idle;
 
   assign remaining_lowest = plan_remaining & (~plan_remaining + 8'd1);
   assign remaining_after  = plan_remaining & ~remaining_lowest;
@@ -394,11 +410,16 @@ module eval_sequencer
     end
   end
 
-  assign pick_enable  = job_started & (plan_remaining != 8'd0) & !pick_valid;
-  assign build_enable = pick_valid & (!desc_valid | eval_start);
-  assign empty_done   = job_started & (plan_remaining == 8'd0) & !pick_valid &
-                        !desc_valid & decision_idle;
-  assign empty_record = empty_done;
+  assign pick_enable   = job_started & (plan_remaining != 8'd0) & !pick_valid;
+  assign build_enable  = pick_valid & (!desc_valid | eval_start);
+  assign pipeline_idle = !pick_valid & !desc_valid & decision_idle;
+  assign empty_done    = job_started & (plan_remaining == 8'd0) & pipeline_idle;
+  assign empty_record  = empty_done;
+
+  // A window closed by a first-of-window job of another number is released
+  // only once every evaluation started in it has ended, because those still
+  // read its SRAMs.
+  assign close_release = window_closing & !job_started & pipeline_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin

@@ -826,7 +826,9 @@ def case_framing():
     case.words(partial.words()[:1])
     case.job(small_job())
     case.label("first while open")
+    case.job(small_job(first=True, number=4))
     case.job(small_job(first=True, number=9))
+    case.tiles([model.tile_command(model.COMMAND_START, 9), model.tile_command(model.COMMAND_COMPLETE)])
 
     # ------------------------------------------------------------------
     # DMA streaming windows back to back behind the held one
@@ -845,6 +847,7 @@ def case_framing():
     case.job(small_job(last=True))
     case.job(small_job(first=True, number=6))
     case.job(small_job())
+    case.wait(WAIT_JOBS_DRAINED)
     case.wait(WAIT_CYCLES, 3000)
     case.status(STATUS_FIELDS & ~0x200, expected=(5 << 4) | model.WINDOW_HELD)
     case.setting(SET_DEC_READY, 60)
@@ -908,6 +911,40 @@ def case_framing():
     case.job(small_job(size=0))
     case.job(small_job(size=1, last=True))
     case.tiles([model.tile_beat(model.TILE_LAST, 0, 0, [0] * 16)])
+
+    case.finish()
+    return case
+
+
+def case_window_cut():
+    case = Case("window_cut", "next window's jobs after a last-of-window job cut short", 1111)
+    rand = case.rand
+    case.setting(SET_DEC_READY, 100)
+    windows = [moving_window(rand, 1, motion=(1, -1), golden_motion=(0, 1)),
+               moving_window(rand, 2, motion=(-2, 1), golden_motion=(1, -1))]
+
+    def window_job(number, mask, first=False, last=False):
+        brow, bcol = rand.randint(0, 6), rand.randint(0, 6)
+        candidates = random_candidates(rand, 3, brow, bcol, mask, (0, 0), 16)
+        return make_job(3, brow, bcol, candidates, first=first, last=last, window=number, **quantizers(rand))
+
+    case.label("loads 1 and 2")
+    case.tiles(windows[0].beats())
+    case.tiles(windows[1].beats())
+
+    case.label("window 1 jobs")
+    case.job(window_job(1, 0x01, first=True))
+    case.job(window_job(1, 0x11))
+    cut = window_job(1, 0x03, last=True)
+    case.words(cut.words()[:2])
+
+    # Each job of window 2 must give another record over window 1's pixels
+    case.label("window 2 jobs")
+    for first, last in ((True, False), (False, False), (False, True)):
+        job = case.job(window_job(2, 0x11, first=first, last=last))
+        stale = model.evaluate_job(job, windows[0].source, windows[0].last, windows[0].golden).record
+        assert stale != case.model.records[-1]
+    assert case.model.counters["windows_dropped"] == 1
 
     case.finish()
     return case
@@ -1397,6 +1434,7 @@ CASES = {
     "sizes": case_sizes,
     "candidates": case_candidates,
     "framing": case_framing,
+    "window_cut": case_window_cut,
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
     "axi": case_axi,

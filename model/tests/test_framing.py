@@ -156,14 +156,42 @@ class WindowFramingTest(unittest.TestCase):
         self.assertEqual(len(self.model.records), 2)
         self.assertEqual(self.model.counters["jobs_discarded"], 2)
 
-    def test_first_job_in_open_window(self):
+    def test_first_job_of_open_window_number(self):
         load(self.model, 0, 10)
         send(self.model, zero_job(first=True))
-        send(self.model, zero_job(first=True, window=9))
+        send(self.model, zero_job(first=True))
         send(self.model, zero_job(last=True))
         self.assertEqual(len(self.model.records), 3)
         self.assertEqual(self.model.counters["jobs_discarded"], 1)
         self.assertEqual(self.model.counters["windows_dropped"], 0)
+
+    def test_first_job_of_other_number_releases_open_window(self):
+        load(self.model, 0, 10)
+        load(self.model, 9, 20)
+        send(self.model, zero_job(first=True))
+        cut = job({0: (0, 0, 1), 1: (8, 8, 1)}, last=True)
+        self.model.job_word(cut.header())
+        self.model.job_word(pack_candidate(0, 0, 1))
+        send(self.model, zero_job(first=True, window=9))
+        self.assertEqual(self.model.counters["windows_dropped"], 1)
+        self.assertEqual((self.model.window_state, self.model.window_id), (WINDOW_HELD, 9))
+        send(self.model, zero_job(last=True))
+        costs = [record.cost for record in self.model.records]
+        self.assertEqual(costs, [expected_cost(10), expected_cost(20), expected_cost(20)])
+        self.assertEqual(self.model.counters["jobs_discarded"], 1)
+        self.assertEqual(self.model.window_state, WINDOW_IDLE)
+
+    def test_closed_window_job_waits_for_its_number(self):
+        load(self.model, 0, 10)
+        send(self.model, zero_job(first=True))
+        send(self.model, zero_job(first=True, window=3))
+        send(self.model, zero_job(last=True))
+        self.assertEqual(len(self.model.records), 1)
+        self.assertEqual(self.model.pending_jobs, 2)
+        self.assertEqual(self.model.window_state, WINDOW_IDLE)
+        load(self.model, 3, 20)
+        costs = [record.cost for record in self.model.records]
+        self.assertEqual(costs, [expected_cost(10), expected_cost(20), expected_cost(20)])
 
 
 class TilePortTest(unittest.TestCase):
