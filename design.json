@@ -73,7 +73,7 @@
       "+test=random_light +seed=8",
       "+test=random_heavy +seed=9",
       "+test=window_cut +seed=10",
-      "+test=core_reset +seed=11"
+      "+test=status_queued +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,7 +36,7 @@ module axi_regs #(
   input  logic [1:0]       window_state,
   input  logic [3:0]       window_id,
   input  logic             window_open,
-  input  logic             job_avail,
+  input  logic             job_queued,
 
   output logic [11:0]      cfg_config,
   output logic [11:0]      cfg_thresh
@@ -180,7 +180,7 @@ module axi_regs #(
       WORD_ID:     read_data = {REVISION, 8'd0, 8'(LANES)};
       WORD_CONFIG: read_data = {20'd0, cfg_config};
       WORD_THRESH: read_data = {20'd0, cfg_thresh};
-      WORD_STATUS: read_data = {22'd0, job_avail, window_open, window_id, 2'd0, window_state};
+      WORD_STATUS: read_data = {22'd0, job_queued, window_open, window_id, 2'd0, window_state};
       default: begin
         if (counter_word) begin
           read_data = counts[counter_index];

@@ -28,6 +28,7 @@ module eval_sequencer
   input  logic [95:0]       cand_mv_col,
   input  logic [127:0]      cand_rate,
   output logic              job_pop,
+  output logic              job_running,
 
   // Window state
   input  logic [1:0]        window_state,
@@ -311,6 +312,7 @@ module eval_sequencer
   end
 
   assign job_start   = action_start;
+  assign job_running = job_started;
   assign window_drop = action_drop | close_release;
   assign job_pop     = action_discard | empty_done | (build_enable & pick_last);
 

@@ -15,7 +15,9 @@ module job_queue (
   input  logic [11:0]  cfg_thresh,
 
   input  logic         pop,
+  input  logic         job_running,
   output logic         job_avail,
+  output logic         job_queued,
   output logic         job_first,
   output logic         job_last,
   output logic [3:0]   job_window,
@@ -235,6 +237,15 @@ module job_queue (
       job_config <= assembly_config;
       job_thresh <= assembly_thresh;
     end
+  end
+
+  // The queued flag of STATUS is registered, because the register bank
+  // samples it on cfg_clk.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n)
+      job_queued <= 1'b0;
+    else
+      job_queued <= (job_avail & !job_running) | assembly_complete;
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_complete

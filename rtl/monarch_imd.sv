@@ -398,7 +398,9 @@ module monarch_imd
   logic [11:0]  cfg_thresh;
 
   logic         job_pop;
+  logic         job_running;
   logic         job_avail;
+  logic         job_queued;
   logic         job_first;
   logic         job_last;
   logic [3:0]   job_window;
@@ -427,7 +429,9 @@ module monarch_imd
     .cfg_config       (cfg_config),
     .cfg_thresh       (cfg_thresh),
     .pop              (job_pop),
+    .job_running      (job_running),
     .job_avail        (job_avail),
+    .job_queued       (job_queued),
     .job_first        (job_first),
     .job_last         (job_last),
     .job_window       (job_window),
@@ -496,6 +500,7 @@ module monarch_imd
     .cand_mv_col          (cand_mv_col),
     .cand_rate            (cand_rate),
     .job_pop              (job_pop),
+    .job_running          (job_running),
     .window_state         (window_state),
     .window_id            (window_id),
     .window_open          (window_open),
@@ -658,7 +663,7 @@ module monarch_imd
     .window_state  (window_state),
     .window_id     (window_id),
     .window_open   (window_open),
-    .job_avail     (job_avail),
+    .job_queued    (job_queued),
     .cfg_config    (cfg_config),
     .cfg_thresh    (cfg_thresh)
   );

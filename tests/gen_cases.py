@@ -1341,6 +1341,51 @@ def case_alternate():
     return case
 
 
+def case_status_queued():
+    case = Case("status_queued", "STATUS while a job runs, alone and with a job behind it", 1212)
+    rand = case.rand
+    held_open = model.WINDOW_HELD | (1 << 4) | (1 << 8)
+    queued = 1 << 9
+    window = moving_window(rand, 1, motion=(1, 1), golden_motion=(-1, 1))
+    case.label("load 1")
+    case.tiles(window.beats())
+    case.wait(WAIT_TILES_DRAINED)
+    case.wait(WAIT_CYCLES, 20)
+
+    case.label("job alone")
+    candidates = random_candidates(rand, 9, 0, 0, 0xFF, (1, 1), 16, "both")
+    case.job(make_job(9, 0, 0, candidates, first=True, window=1, **quantizers(rand)))
+    assert len(case.model.results[-1].evaluations) == 12
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 100)
+    for _ in range(6):
+        case.status()
+        assert case.model.register_read(model.REG_STATUS)[0] == held_open
+        case.wait(WAIT_CYCLES, 300)
+
+    # The model starts a job as soon as its window is open, so the value for a
+    # job that waits behind the running one is given here.
+    case.label("job behind")
+    case.job(make_job(0, 2, 3, {LAST_NEAREST: (8, -8, 40)}, **quantizers(rand)))
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 50)
+    case.status(expected=held_open | queued)
+    case.job(make_job(0, 5, 1, {GOLDEN_NEAR: (-8, 16, 60)}, last=True, **quantizers(rand)))
+    case.settle()
+    case.status()
+
+    case.label("job before load")
+    case.job(make_job(3, 1, 1, {LAST_ZERO: (0, 0, 20)}, first=True, last=True, window=2, **quantizers(rand)))
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 40)
+    case.status()
+    assert case.model.register_read(model.REG_STATUS)[0] == (1 << 4) | queued
+    case.tiles([model.tile_command(model.COMMAND_START, 2), model.tile_command(model.COMMAND_COMPLETE)])
+
+    case.finish()
+    return case
+
+
 def case_random(name, seed, pressure):
     case = Case(name, "random windows and jobs under back-pressure", seed)
     rand = case.rand
@@ -1439,6 +1484,7 @@ CASES = {
     "cfg_reset": case_cfg_reset,
     "axi": case_axi,
     "alternate": case_alternate,
+    "status_queued": case_status_queued,
     "random_light": lambda: case_random("random_light", 909, 20),
     "random_heavy": lambda: case_random("random_heavy", 1010, 60),
     "workload": case_workload,
