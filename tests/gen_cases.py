@@ -826,7 +826,9 @@ def case_framing():
     case.words(partial.words()[:1])
     case.job(small_job())
     case.label("first while open")
+    case.job(small_job(first=True, number=4))
     case.job(small_job(first=True, number=9))
+    case.tiles([model.tile_command(model.COMMAND_START, 9), model.tile_command(model.COMMAND_COMPLETE)])
 
     # ------------------------------------------------------------------
     # DMA streaming windows back to back behind the held one
@@ -845,6 +847,7 @@ def case_framing():
     case.job(small_job(last=True))
     case.job(small_job(first=True, number=6))
     case.job(small_job())
+    case.wait(WAIT_JOBS_DRAINED)
     case.wait(WAIT_CYCLES, 3000)
     case.status(STATUS_FIELDS & ~0x200, expected=(5 << 4) | model.WINDOW_HELD)
     case.setting(SET_DEC_READY, 60)
@@ -908,6 +911,40 @@ def case_framing():
     case.job(small_job(size=0))
     case.job(small_job(size=1, last=True))
     case.tiles([model.tile_beat(model.TILE_LAST, 0, 0, [0] * 16)])
+
+    case.finish()
+    return case
+
+
+def case_window_cut():
+    case = Case("window_cut", "next window's jobs after a last-of-window job cut short", 1111)
+    rand = case.rand
+    case.setting(SET_DEC_READY, 100)
+    windows = [moving_window(rand, 1, motion=(1, -1), golden_motion=(0, 1)),
+               moving_window(rand, 2, motion=(-2, 1), golden_motion=(1, -1))]
+
+    def window_job(number, mask, first=False, last=False):
+        brow, bcol = rand.randint(0, 6), rand.randint(0, 6)
+        candidates = random_candidates(rand, 3, brow, bcol, mask, (0, 0), 16)
+        return make_job(3, brow, bcol, candidates, first=first, last=last, window=number, **quantizers(rand))
+
+    case.label("loads 1 and 2")
+    case.tiles(windows[0].beats())
+    case.tiles(windows[1].beats())
+
+    case.label("window 1 jobs")
+    case.job(window_job(1, 0x01, first=True))
+    case.job(window_job(1, 0x11))
+    cut = window_job(1, 0x03, last=True)
+    case.words(cut.words()[:2])
+
+    # Each job of window 2 must give another record over window 1's pixels
+    case.label("window 2 jobs")
+    for first, last in ((True, False), (False, False), (False, True)):
+        job = case.job(window_job(2, 0x11, first=first, last=last))
+        stale = model.evaluate_job(job, windows[0].source, windows[0].last, windows[0].golden).record
+        assert stale != case.model.records[-1]
+    assert case.model.counters["windows_dropped"] == 1
 
     case.finish()
     return case
@@ -1304,6 +1341,51 @@ def case_alternate():
     return case
 
 
+def case_status_queued():
+    case = Case("status_queued", "STATUS while a job runs, alone and with a job behind it", 1212)
+    rand = case.rand
+    held_open = model.WINDOW_HELD | (1 << 4) | (1 << 8)
+    queued = 1 << 9
+    window = moving_window(rand, 1, motion=(1, 1), golden_motion=(-1, 1))
+    case.label("load 1")
+    case.tiles(window.beats())
+    case.wait(WAIT_TILES_DRAINED)
+    case.wait(WAIT_CYCLES, 20)
+
+    case.label("job alone")
+    candidates = random_candidates(rand, 9, 0, 0, 0xFF, (1, 1), 16, "both")
+    case.job(make_job(9, 0, 0, candidates, first=True, window=1, **quantizers(rand)))
+    assert len(case.model.results[-1].evaluations) == 12
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 100)
+    for _ in range(6):
+        case.status()
+        assert case.model.register_read(model.REG_STATUS)[0] == held_open
+        case.wait(WAIT_CYCLES, 300)
+
+    # The model starts a job as soon as its window is open, so the value for a
+    # job that waits behind the running one is given here.
+    case.label("job behind")
+    case.job(make_job(0, 2, 3, {LAST_NEAREST: (8, -8, 40)}, **quantizers(rand)))
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 50)
+    case.status(expected=held_open | queued)
+    case.job(make_job(0, 5, 1, {GOLDEN_NEAR: (-8, 16, 60)}, last=True, **quantizers(rand)))
+    case.settle()
+    case.status()
+
+    case.label("job before load")
+    case.job(make_job(3, 1, 1, {LAST_ZERO: (0, 0, 20)}, first=True, last=True, window=2, **quantizers(rand)))
+    case.wait(WAIT_JOBS_DRAINED)
+    case.wait(WAIT_CYCLES, 40)
+    case.status()
+    assert case.model.register_read(model.REG_STATUS)[0] == (1 << 4) | queued
+    case.tiles([model.tile_command(model.COMMAND_START, 2), model.tile_command(model.COMMAND_COMPLETE)])
+
+    case.finish()
+    return case
+
+
 def case_random(name, seed, pressure):
     case = Case(name, "random windows and jobs under back-pressure", seed)
     rand = case.rand
@@ -1397,10 +1479,12 @@ CASES = {
     "sizes": case_sizes,
     "candidates": case_candidates,
     "framing": case_framing,
+    "window_cut": case_window_cut,
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
     "axi": case_axi,
     "alternate": case_alternate,
+    "status_queued": case_status_queued,
     "random_light": lambda: case_random("random_light", 909, 20),
     "random_heavy": lambda: case_random("random_heavy", 1010, 60),
     "workload": case_workload,
