@@ -89,8 +89,13 @@ export SLICE_BANDS            = 8
 export SLICE_WORD_BITS        = product:16 history:8 column:8 square:16
 export SLICE_TOLERANCE_SITES  = 2
 
-# Registers fixed beside the pin of the port they capture (PORT:PATTERN)
-export PIN_REGISTERS          =
+# Registers fixed beside the pin of the port they capture (PORT:PATTERN).
+# tile_valid enters on the west edge. With the registers that capture it
+# placed east of the bank wall, its paths crossed the wall inside the port's
+# 352 ps and missed by 75.9 ps after the trees' repair (run 17), as at 833 ps
+# in run 15. They stand in the tile strip beside the pin, so that the wall is
+# crossed by their paths to the window logic, which have the whole period.
+export PIN_REGISTERS          = tile_valid:u_tile.tile_ready_reg tile_valid:u_tile.count* tile_valid:u_tile.tail_reg
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -36,17 +36,6 @@ export CFG_CLK_PERIOD_PS = 1666
 export SRAM_CLOCK_SOURCE = strip
 
 # ----------------------------------------------------------------------------
-# Pin registers
-# ----------------------------------------------------------------------------
-
-# tile_valid enters on the west edge. With the registers that capture it east
-# of the bank wall, its paths crossed the wall inside the port's 333 ps and
-# missed by up to 99.6 ps at global route (run 15). These registers stand in
-# the tile strip beside the pin, so that the wall is crossed by their paths
-# to the window logic, which have the whole period.
-export PIN_REGISTERS     = tile_valid:u_tile.tile_ready_reg tile_valid:u_tile.count* tile_valid:u_tile.tail_reg
-
-# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
