@@ -27,10 +27,18 @@ HANDOFF_FAST_RATIO  = 0.85
 
 CHECK_LEF = python3 flow/check_lef.py $(VIEW_DIR)/$(DESIGN_NAME).lef 2>&1 | tee $(REPORT_DIR)/check_lef.rpt
 
+# The check must fail on a copy of the abstract with one M8 obstruction
+CHECK_LEF_M8 = sed '0,/^    LAYER M7 ;$$/s//    LAYER M8 ;\n     RECT  0 0 1 1 ;\n    LAYER M7 ;/' \
+    $(VIEW_DIR)/$(DESIGN_NAME).lef > $(REPORT_DIR)/check_lef_m8.lef && \
+  if python3 flow/check_lef.py $(REPORT_DIR)/check_lef_m8.lef > $(REPORT_DIR)/check_lef_m8.rpt 2>&1; then \
+    echo "Error: the LEF check passed a copy with an M8 obstruction"; exit 1; \
+  else echo "LEF check case m8_obstruction: $$(tail -1 $(REPORT_DIR)/check_lef_m8.rpt) as expected"; fi
+
 .PHONY: check-lef
 check-lef: $(VIEW_DIR)/$(DESIGN_NAME).lef
 	@mkdir -p $(REPORT_DIR)
 	$(CHECK_LEF)
+	@$(CHECK_LEF_M8)
 
 # The speed grades share the abstract and pins, so another grade's LEF must
 # equal the 1.1 GHz grade's, whose views are built first (make views).
@@ -89,6 +97,7 @@ handoff: $(STAGE_DIR)/final.gds $(VIEW_FILES)
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(REPORT_DIR)
 	$(CHECK_LEF)
+	@$(CHECK_LEF_M8)
 	@$(CHECK_SHARED_LEF)
 	@$(CHECK_CORNERS)
 	cp $(STAGE_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds

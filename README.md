@@ -7,16 +7,19 @@ against a 64x64 source superblock and a 128x128 window of each reference, with
 the regular, smooth and sharp 8-tap kernels, and sends one decision record per
 block with the reference, mode, vector, filter, transform size, skip and RD
 cost. It is hardened flat on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with nine
-`fakeram_256x128` SRAMs. Release 1.2 adds a second speed grade of the same
-block, at 1.2 GHz, reached by implementation alone on the same netlist,
-outline and pins.
+`fakeram_256x128` SRAMs. Release 1.2 added a second speed grade of the same
+block, at 1.2 GHz. Release 1.3 is a new layout of the 1.1 GHz grade, with two
+RTL fixes (window framing after a cut-short job, and STATUS.queued), a supply
+grid that ends on M7 under the SoC's M8 and M9, and reset budgets in shift
+mode. The 1.2 GHz grade has not been built from it.
 
-![Routed layout of run 12: the bank wall at the west edge with the tile strip
+![Routed layout of run 17: the bank wall at the west edge with the tile strip
 beside it, the four lane columns of slice-placed registers around the monitor
-keep-out, the source bank, and the control and model logic to the east](doc/layout.png)
+keep-out, the source bank, the control and model logic to the east, and the
+M7 supply pins in brown](doc/layout.png)
 
-The picture is made by `make image-final` from the final database of run 12
-(release 1.1) and scaled to 800 pixels wide.
+The picture is made by `make image-final` from the final database of run 17
+(release 1.3) and scaled to 800 pixels wide.
 
 ## Targets
 
