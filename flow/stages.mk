@@ -207,18 +207,39 @@ $(STAGE_DIR)/11_eco.odb: $(HASH_DIR)/eco.sha
 	    | tee $(LOG_DIR)/11_hold_after_$${mode}_$$corner.log || exit 1; \
 	done; done
 
+# Slew last: a driver whose net reaches within ECO_SLEW_MARGIN_PS of
+# sign-off's 320-ps limit at SS takes the next faster flavor. Run 17's scan
+# links out of two capture flops reached 328 ps. The hold search runs again
+# after the swaps.
+export MAX_SLEW_PS        ?= 320
+export ECO_SLEW_MARGIN_PS ?= 8
+ECO_SLEW_SETTINGS = $(PERIOD_SETTINGS) MAX_SLEW_PS ECO_SLEW_MARGIN_PS
+
+$(HASH_DIR)/eco_slew.sha: $(STAGE_DIR)/11_eco.odb FORCE
+	$(call stage_hash,$< $(STAGE_DIR)/11_hold.spef $(LIB_DIR)/slow.list $(SDC_FUNC) flow/eco_slew.tcl flow/corners.tcl,$(ECO_SLEW_SETTINGS))
+
+$(STAGE_DIR)/11_slew.odb: $(HASH_DIR)/eco_slew.sha
+	IN_ODB=$(STAGE_DIR)/11_eco.odb OUT_ODB=$@ SPEF=$(STAGE_DIR)/11_hold.spef \
+	  $(TIMED) $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/11_slew.log
+	rm -f $(STAGE_DIR)/eco_hold_slew.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  ECO_STEP=find ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PINS=$(STAGE_DIR)/eco_hold_slew.txt IN_ODB=$@ \
+	    SPEF=$(STAGE_DIR)/11_hold.spef $(OPENROAD) flow/eco_hold.tcl 2>&1 \
+	    | tee $(LOG_DIR)/11_hold_slew_$${mode}_$$corner.log || exit 1; \
+	done; done
+
 .PHONY: eco
-eco: $(STAGE_DIR)/11_eco.odb
+eco: $(STAGE_DIR)/11_slew.odb
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(HASH_DIR)/finish.sha: $(STAGE_DIR)/11_eco.odb FORCE
+$(HASH_DIR)/finish.sha: $(STAGE_DIR)/11_slew.odb FORCE
 	$(call stage_hash,$< flow/finish.tcl,FILL_CELLS)
 
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(HASH_DIR)/finish.sha
-	IN_ODB=$(STAGE_DIR)/11_eco.odb OUT_ODB=$(STAGE_DIR)/final.odb OUT_DEF=$(STAGE_DIR)/final.def \
+	IN_ODB=$(STAGE_DIR)/11_slew.odb OUT_ODB=$(STAGE_DIR)/final.odb OUT_DEF=$(STAGE_DIR)/final.def \
 	  $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/11_finish.log
 
 $(HASH_DIR)/gds.sha: $(STAGE_DIR)/final.def FORCE
