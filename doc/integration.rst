@@ -63,24 +63,24 @@ skew between the rising edges of ``clk`` and ``cfg_clk`` at the block's pins
 must stay within 15 ps at every corner. The block's SDC adds these 15 ps to
 the uncertainty of every path between the domains. The ``cfg_clk`` tree inside
 the block is matched to the insertion delay of the ``clk`` tree on placement
-estimates. On the extracted wires of run 12 the ``cfg_clk`` mean arrives
-23.4 ps after the ``clk`` mean at SS, 6.2 ps after it at TT and 4.9 ps before
+estimates. On the extracted wires of run 17 the ``cfg_clk`` mean arrives
+55.1 ps after the ``clk`` mean at SS, 26.9 ps after it at TT and 9.2 ps after
 it at FF (table below). The block's own paths between the domains are timed
 with that offset and met, and the Liberty views carry each clock pin's own
 latency, so the SoC balances only its two pins.
 
-Run 12's trees give the mean clock arrivals below at the registers, from
+Run 17's trees give the mean clock arrivals below at the registers, from
 sign-off's extracted timing of the routed design. The largest clock skew
-between registers is 70.5 ps. No port register lies more than 31.5 ps from
-the ``clk`` mean or 4.5 ps from the ``cfg_clk`` mean in func mode, against
+between registers is 74.7 ps. No port register lies more than 22.5 ps from
+the ``clk`` mean or 4.9 ps from the ``cfg_clk`` mean in func mode, against
 bars of 45.45 ps and 90.9 ps.
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
 ======  =========================  =============================
-SS      345.3                      368.7
-TT      254.6                      260.8
-FF      204.4                      199.5
+SS      324.3                      379.4
+TT      240.3                      267.2
+FF      194.6                      203.8
 ======  =========================  =============================
 
 In scan shift the SoC bypasses its divider, and both pins carry the 200-MHz
@@ -161,11 +161,12 @@ own over each SRAM.
 
 Static drop inside the block is measured from its M7 pins, each fed along
 its whole length, and is held to 3 % of the supply per rail with each SRAM
-counted as 4 mW at 1.1 GHz. In run 17 it was DROP_VDD % on VDD and DROP_VSS %
-on VSS, at POWER_MW mW of total power at the workload. Drops in the levels
+counted as 4 mW at 1.1 GHz. In run 17 it was 0.80 % on VDD and 0.78 %
+on VSS, worst at the SRAM ``u_ref_last.g_bank[2]``, at 98.2 mW of total
+power at the workload. Drops in the levels
 add, so the SoC's grid, from its bumps through M9 and M8 and the vias onto
-the block's pins, may use what remains of the 3 %, that is SHARE_VDD % of the
-supply on VDD and SHARE_VSS % on VSS.
+the block's pins, may use what remains of the 3 %, that is 2.20 % of the supply on
+VDD and 2.22 % on VSS.
 
 8. Views
 ========
@@ -198,46 +199,52 @@ project's flow settings. ``--help`` prints both forms.
 9. Sign-off state
 =================
 
-Release 1.2 keeps the 1.1 GHz grade as released: run 16 rebuilt it from
-release 1.2's flow with SIGNOFF PASS and every figure equal to run 12's.
-The 1.2 GHz grade is not signed off (section 10).
+Release 1.3 is the 1.1 GHz grade of run 17, and it is not signed off. Its
+sign-off run passed setup, hold, slew, capacitance and port buffers at SS,
+TT and FF in both modes on the extracted wires, the clock checks, the grid
+and its top layer, static drop, DRC, LVS, gate-level simulation,
+equivalence, crossings and the rest, and every own script of the project
+passed, but it failed release 1.1's cell-area goal (12,449.0 against 12,400
+um\ :sup:`2`), which stands as a pending item. Release 1.2's 1.1 GHz grade
+remains the last signed-off layout, with M9 supply pins. The SS and FF Liberty models rest on the
+SRAM's typical-only view and are estimates.
 
-The block is signed off as release 1.1. Run 12 is the released layout, and
-``make signoff`` in a clean clone gave SIGNOFF PASS on it at commit
-``aff7bed``: setup, hold, slew, capacitance and port buffers at SS, TT and FF
-in both modes on the extracted wires, the clock checks, static drop, DRC,
-LVS, gate-level simulation, equivalence, crossings and the rest, with every
-own script of the project passing. The sign-off configuration lists no
-pending item. The SS and FF Liberty models rest on the SRAM's typical-only
-view and are estimates. Release 1.1 has the ports, pins, outline, netlist and
-test interface of release 1.0. Its chains hold the same flops in another
-order, so test patterns must be generated again from its netlist.
+Release 1.3 keeps the ports, pins, outline and test interface of release
+1.1. Its RTL mends window framing after a cut-short last-of-window job and
+STATUS.queued (interface description, sections 4 and 6.2), its supply pins
+are M7 straps in place of M9 straps (section 7), and its abstract leaves M8
+and M9 free. Its netlist, scan order, Liberty models and SPEF are new, so
+test patterns must be generated again from its netlist.
 
 10. The 1.2 GHz grade
 =====================
 
-Release 1.2 carries two grades of the block. The 1.2 GHz grade is the same
-netlist, outline, pins, supply straps, bank wall, keep-out and test interface
-as the 1.1 GHz grade, placed and routed again for the faster clock, so its
-layout, GDS, netlist after repair, scan order, Liberty models and SPEF are its
-own. The LEF abstract of both grades is the same file, and ``make handoff
-GRADE=1200`` fails if it is not. What differs for the SoC is the following.
+The 1.2 GHz grade runs the block with ``clk`` at 833 ps and ``cfg_clk`` at
+1,666 ps. It has not been built from release 1.3. Its figures below come
+from run 16, which built it from release 1.2: release 1.2's RTL, without the
+two fixes of release 1.3, and release 1.2's grid, whose supply pins are M9
+straps and whose abstract obstructs M8. Its views therefore do not stand in
+for release 1.3's, and the grade is not signed off. Built from release 1.3,
+the grade must have the 1.1 GHz grade's abstract, and ``make handoff
+GRADE=1200`` fails if it does not. What differs for the SoC is the
+following.
 
 ==============================  ======================  ======================
-Item                            1.1 GHz grade           1.2 GHz grade
+Item                            1.1 GHz grade, run 17   1.2 GHz grade, run 16
 ==============================  ======================  ======================
 ``clk`` period                  909 ps                  833 ps
 ``cfg_clk`` period              1,818 ps                1,666 ps
 Window between the domains      909 ps                  833 ps
 Port registers from the mean    45.45 ps                41.65 ps
 Scan pins, func, outside        182 ps                  167 ps
-``clk`` mean at SS, TT, FF      345.3, 254.6, 204.4 ps  320.4, 237.8, 192.8 ps
-``cfg_clk`` mean at SS, TT, FF  368.7, 260.8, 199.5 ps  353.6, 250.2, 191.6 ps
-Largest register clock skew     70.5 ps                 73.4 ps
-Power at the workload           98.1 mW                 107.3 mW
-Static drop, VDD and VSS        1.45 %, 1.24 %          2.28 %, 1.35 %
-SoC's share of the 3 %          1.55 %, 1.76 %          0.72 %, 1.65 %
-Sign-off state                  signed off              not signed off
+``clk`` mean at SS, TT, FF      324.3, 240.3, 194.6 ps  320.4, 237.8, 192.8 ps
+``cfg_clk`` mean at SS, TT, FF  379.4, 267.2, 203.8 ps  353.6, 250.2, 191.6 ps
+Largest register clock skew     74.7 ps                 73.4 ps
+Power at the workload           98.2 mW                 107.3 mW
+Supply pins                     M7 straps               M9 straps
+Static drop, VDD and VSS        0.80 %, 0.78 %          2.28 %, 1.35 %
+SoC's share of the 3 %          2.20 %, 2.22 %          0.72 %, 1.65 %
+Sign-off state                  not signed off (area)   not signed off
 ==============================  ======================  ======================
 
 The outside delays of the port budgets are the same in both grades, since
@@ -258,16 +265,14 @@ Scan, func  ``clk``      167 / 167    609             539
 Each grade has its own scan order, since the chains follow each grade's
 clock trees, so test patterns are generated from each grade's netlist.
 
-The figures of both grades come from run 16. The drops in the levels add,
-so the SoC's grid may use what remains of the 3 % at the block's M9 pins:
-about 1.5 % of the supply with the 1.1 GHz grade and 0.7 % on VDD with the
-1.2 GHz grade, whose worst VDD drop lies at the north end of the tile strip
-beside the SRAM clock buffers. A SoC that may take either grade plans its
-grid for the 1.2 GHz grade's share.
+The drops in the levels add, so the SoC's grid may use what remains of the
+3 % at the block's pins: 2.20 % of the supply on VDD and 2.22 % on VSS with release 1.3's 1.1 GHz grade. The
+1.2 GHz grade's share in the table was measured from the M9 pins of its run
+16 grid and does not hold for a grid that ends on M7.
 
 The 1.2 GHz grade is not signed off. Its sign-off in run 16 failed on setup
 on ten tile port paths (worst -12.0 ps at SS) and on slew on one internal
-net, and its starting utilization is 54.58 %, 0.08 points over the
-specification's window. Its views are hand-off views of a block that is
-still being closed, and must not be taken as released.
-
+net, its layout's grid reaches M8 and M9, above the limit's M7, and its
+starting utilization is 54.58 %, 0.08 points over the specification's
+window. Its views are hand-off views of a block that is still being closed,
+and must not be taken as released.

@@ -29,6 +29,7 @@ Run  What                              Stage         WNS (ps)  TNS (ns)  Hold (p
 15   1.2 GHz grade, third timing pass  global route  -46.1     -0.48     +12.0 FF   0         -    25,279
 16   Release 1.2, 1.1 GHz grade        sign-off      +8.5      0         +7.7 FF    0         0    25,008
 16   Release 1.2, 1.2 GHz grade        sign-off      -12.0     -0.06     +8.5 FF    0         0    25,196
+17   Release 1.3, grid on M7           sign-off      +7.4      0         +7.2 FF    0         0    25,089
 ===  ================================  ============  ========  ========  =========  ========  ===  ============
 
 Run 01's area is the synthesized cell area, without SRAMs. Run 11's row is
@@ -41,4 +42,5 @@ Run 09 is a set of analyses of run 08's final database, not a layout run.
 Run 14 rebuilt release 1.1 in one uninterrupted build, to the same
 databases as run 12. Runs 15 and 16 time the 1.2 GHz grade at 833 ps.
 Run 16 is release 1.2, both grades built from its flow; its 1.1 GHz row
-equals run 12's.
+equals run 12's. Run 17 is release 1.3, whose sign-off failed only on the
+cell-area goal.

@@ -26,67 +26,72 @@ The picture is made by `make image-final` from the final database of run 17
 ### 1.1 GHz grade
 
 The table gives each target of the specification against the figure of run
-12, the release 1.1 build, unless another run is named. Run 16 rebuilt this
-grade from release 1.2's flow with every sign-off figure equal to run 12's. Run 12 was built and
-signed off by `make signoff THREADS=8` in a clean clone with an empty build
-folder (section Releases) and is recorded in `runs/12_release_1_1.rst`. The
-figures come from its sign-off run unless the row says otherwise.
+17, the release 1.3 build, unless another run is named. Run 17 was built
+by `make signoff THREADS=8` in a clean clone with an empty build folder
+(section Releases) and is recorded in `runs/17_release_1_3.rst`. It is not
+signed off, since it misses release 1.1's cell-area goal. The figures come from its sign-off run unless
+the row says otherwise. Slack, power and static drop rest on the SRAM's
+typical-only view, derated by 10 % at SS and FF, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | -41.8 ps before the freeze; runs 08 and 12 placed at -52.6 ps, which the repairs closed (setup row) | runs/03, runs/12 |
-| Setup, signed off, every mode | 0 ps or better at SS and FF | +8.5 ps at SS, +144.2 ps at FF (slack 36 of 36 items) | runs/12 |
-| Hold, signed off, every mode | 0 ps or better at SS and FF | +16.8 ps at SS, +7.7 ps at FF (slack 36 of 36 items) | runs/12 |
-| Cells | about 50,000 (size check: 150,000 in the netlist) | 92,980 synthesized, 96,631 routed | runs/12 |
+| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | -41.8 ps before the freeze; run 17 placed at -52.1 ps, which the repairs closed (setup row) | runs/03, runs/17 |
+| Setup, signed off, every mode | 0 ps or better at SS and FF | estimate: +7.4 ps at SS, +151.8 ps at FF in func, +1,554 ps in shift (slack 36 of 36 items) | runs/17 |
+| Hold, signed off, every mode | 0 ps or better at SS and FF | estimate: +8.0 ps at SS, +7.2 ps at FF, in func and shift with the reset ports timed | runs/17 |
+| Cells | about 50,000 (size check: 150,000 in the netlist) | 93,324 synthesized, 97,387 placed in the final database | runs/17 |
 | Lanes | 2 to 8, planned at 4 (the plan allows 4 or 8, because 2 lanes take about 44,800 cycles for the superblock and miss 4K30) | 4 | runs/01 |
-| 16x16 sub-pixel, cycles x lanes | at most 384 | 368 (92 x 4) | runs/12 (bench `test=workload`) |
-| 16x16 full pixel, cycles x lanes | at most 256 | 256 (64 x 4) | runs/12 (bench `test=workload`) |
-| All-8x8 superblock with its load | at most 35,948 cycles | 23,599 | runs/12 (bench `test=workload`) |
-| Starting utilization | 54 % (53.5 to 54.5 %) | 54.18 % at the first placement, 55.3 % routed | runs/08, runs/12 |
-| Outline | 1.6:1 rectangle, at most 47,230 um2 | 272.592 x 170.370 um, 46,441 um2 | runs/12 |
-| Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/12 |
-| Registers at a port, from the clock's mean | within 5 % of the period or 30 ps | 31.5 ps at most for `clk` (bar 45.45 ps) and 4.5 ps for `cfg_clk` in func at SS (clocks 16 of 16 items) | runs/12 |
-| Line and branch coverage | at least 90 % | 99.7 % of lines, 98.9 % of branches | runs/12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/12 (draw of runs/04) |
-| Static IR drop per rail | at most 3 % | 1.45 % VDD, 1.24 % VSS at 98.1 mW | runs/12 |
-| SLVT share | at most 35 % of cells | 3.0 % | runs/12 |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 (3 of 3 items), LVS 7 of 7 items, detailed route 0 violations | runs/12 |
+| 16x16 sub-pixel, cycles x lanes | at most 384 | 368 (92 x 4) | runs/17 (bench `test=workload`) |
+| 16x16 full pixel, cycles x lanes | at most 256 | 256 (64 x 4) | runs/17 (bench `test=workload`) |
+| All-8x8 superblock with its load | at most 35,948 cycles | 23,599 | runs/17 (bench `test=workload`) |
+| Starting utilization | 54 % (53.5 to 54.5 %) | 54.37 % at the first placement, 55.5 % routed | runs/17 |
+| Outline | 1.6:1 rectangle, at most 47,230 um2 | 272.592 x 170.370 um, 46,441 um2 | runs/17 |
+| Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/17 |
+| Registers at a port, from the clock's mean | within 5 % of the period or 30 ps | 22.5 ps at most for `clk` (bar 45.45 ps) and 4.9 ps for `cfg_clk` in func at SS (clocks 16 of 16 items) | runs/17 |
+| Line and branch coverage | at least 90 % | 99.7 % of lines, 99.0 % of branches | runs/17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/17 |
+| Static IR drop per rail | at most 3 % | estimate: 0.80 % VDD, 0.78 % VSS at 98.2 mW, from the M7 pins | runs/17 |
+| Block's supply grid | ends on M7, with M8 and M9 left to the SoC's grid | no supply or signal wire above M7 (routing 6 of 6 items); abstract check with M8 and M9 free | runs/17 |
+| SLVT share | at most 35 % of cells | 4.1 % | runs/17 |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 (3 of 3 items), LVS 7 of 7 items, detailed route 0 violations | runs/17 |
 
 Release 1.1 had targets of its own, for area and power recovered from
 release 1.0. Cell area and power stand as goals in
 `signoff/monarch_imd.toml`, and `flow/hold_buffers.py` counts the hold
 buffers in `make signoff`.
 
-| Release 1.1 target | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Hold buffers, at most 1,500 | 5,922 | 914 |
-| Cell area, at most 12,400 um2 | 12,708.1 um2 | 12,367.8 um2 |
-| Power at the workload, no higher than 98.49 mW | 98.49 mW | 98.08 mW (clock 11.88, registers 12.05, logic 10.08, SRAMs 64.06, leakage 1.25) |
+| Release 1.1 target | Release 1.0 | Release 1.1 | Release 1.3 |
+|---|---|---|---|
+| Hold buffers, at most 1,500 | 5,922 | 914 | 941 |
+| Cell area, at most 12,400 um2 | 12,708.1 um2 | 12,367.8 um2 | **missed**: 12,449.0 um2 |
+| Power at the workload, no higher than 98.49 mW (estimate) | 98.49 mW | 98.08 mW (clock 11.88, registers 12.05, logic 10.08, SRAMs 64.06, leakage 1.25) | estimate: 98.24 mW (clock 11.88, registers 12.07, logic 10.23, SRAMs 64.07, leakage 1.26) |
 
 ### 1.2 GHz grade
 
-The grade keeps the released netlist, outline, pins, floorplan and test
-interface, and signs off against `signoff/monarch_imd_1200.toml` (`clk` at
-833 ps, `cfg_clk` at 1,666 ps, the same outside delays at the ports, each SRAM
-at 4.37 mW). The table gives run 16, the grade's build from the release
-commit `7b8941c` in one `make signoff GRADE=1200 THREADS=8` from an empty
-build folder. The grade is **not signed off**: its sign-off run failed on
-setup, slew, and (before `e19c9ad`) the workload's period for power.
+The grade signs off against `signoff/monarch_imd_1200.toml` (`clk` at
+833 ps, `cfg_clk` at 1,666 ps, the same outside delays at the ports, each
+SRAM at 4.37 mW). It has not been built from release 1.3. Its figures below
+come from run 16, which built it from release 1.2's commit `7b8941c`: release
+1.2's netlist, without the two RTL fixes of release 1.3, and run 16's layout,
+whose grid still reaches M8 and M9. The grade is **not signed off**. Besides
+its setup and slew misses, that layout misses the limit of a grid that ends
+on M7, and all three stand in `signoff/pending`. Slack, power and static
+drop rest on the SRAM's typical-only view and are estimates.
 
 | Target | Specification or grade goal | Measured | Run |
 |---|---|---|---|
-| Setup, signed off, every mode | 0 ps or better at SS and FF | **missed**: -12.0 ps at SS in func on 10 tile port paths; +151.5 ps at FF, +1,612 ps in shift | runs/16 |
-| Hold, signed off, every mode | 0 ps or better at SS and FF | +28.5 ps at SS, +8.5 ps at FF | runs/16 |
+| Setup, signed off, every mode | 0 ps or better at SS and FF | estimate, **missed**: -12.0 ps at SS in func on 10 tile port paths; +151.5 ps at FF, +1,612 ps in shift | runs/16 |
+| Hold, signed off, every mode | 0 ps or better at SS and FF | estimate: +28.5 ps at SS, +8.5 ps at FF | runs/16 |
 | Slew | at most 0.32 ns | **missed**: 29 pins of one net at up to 0.363 ns | runs/16 |
+| Block's supply grid | ends on M7 | **missed**: run 16's layout has VDD and VSS straps on M8 and M9 | runs/16 |
 | Starting utilization | 53.5 to 54.5 % | **missed**: 54.58 %, after three attempts (a third timing pass reached 54.41 % but lost 40 ps at global route) | runs/15, runs/16 |
 | Outline | at most 46,442 um2 (the released footprint) | 272.592 x 170.370 um, 46,441 um2 | runs/16 |
-| Power at the workload | at most 110 mW | 107.34 mW (clock 12.91, registers 13.09, logic 11.50, SRAMs 69.84, leakage 1.29) | runs/16, after `e19c9ad` |
+| Power at the workload | at most 110 mW | estimate: 107.34 mW (clock 12.91, registers 13.09, logic 11.50, SRAMs 69.84, leakage 1.29) | runs/16, after `e19c9ad` |
 | Hold buffers | at most 1,500 | 823 | runs/16 |
-| Static IR drop per rail | at most 3 % | 2.28 % VDD, 1.35 % VSS | runs/16, after `e19c9ad` |
+| Static IR drop per rail | at most 3 % | estimate: 2.28 % VDD, 1.35 % VSS, from the M9 pins of run 16's grid | runs/16, after `e19c9ad` |
 | SLVT share | at most 35 % of cells | 7.2 % | runs/16 |
 | Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/16 |
 | DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items, detailed route 0 violations | runs/16 |
-| Throughput in cycles | as the 1.1 GHz grade | 92, 64 and 23,599 cycles (the same netlist and bench) | runs/16 |
+| Throughput in cycles | as the 1.1 GHz grade | 92, 64 and 23,599 cycles (release 1.2's netlist and bench) | runs/16 |
 
 ![Routed layout of the 1.2 GHz grade in run 16: the same floorplan, bank
 wall, strip, lane columns and keep-out as release 1.1](doc/layout_1200.png)
@@ -94,21 +99,27 @@ wall, strip, lane columns and keep-out as release 1.1](doc/layout_1200.png)
 The picture is made by `make image-final GRADE=1200` from the grade's final
 database of run 16 and scaled to 800 pixels wide.
 
-No miss of the grade is known to need an RTL change. Run 16's record gives
-the fix planned for each on the routed database: the ECO reading its SPEF
-before its SDC, so that its threshold swaps see the tile port paths as
-sign-off does, and buffers that split the one slow net.
+Release 1.3 carries two of the grade's planned fixes in the shared flow:
+the ECO reads its SPEF before its SDC, so that its threshold swaps see the
+tile port paths as sign-off does, and the grid ends on M7. The grade's slow
+net still needs buffers that split it on the routed database. None of its
+misses is known to need an RTL change.
 
 ## Status
 
-The RTL is frozen at commit `048b8b2` (`rtl/`, `sim/` and `design.json`).
-Later RTL changes need a reason from a report, a review or a failing test, and
-go through the ECO rules of the requirements.
+The RTL was frozen at commit `048b8b2` for releases 1.0 to 1.2, and changed
+for release 1.3 in commits `0d80198` (window framing) and `80f9142`
+(STATUS.queued), each with a bench case that fails on the earlier RTL. Later
+RTL changes need a reason from a report, a review or a failing test.
 
-The block is **signed off** as release 1.1, and so is release 1.2's 1.1 GHz
-grade (run 16): `make signoff` gave SIGNOFF PASS for run 12 (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge), and every own script passed. `signoff/pending`
-holds only the 1.2 GHz grade's two open items.
+Release 1.3 is **not signed off**. The sign-off run of run 17, on the final
+database with the slew stage, gave SIGNOFF FAIL with 27 checks passed and
+one failed: `goals`, on release 1.1's cell-area goal (12,449.0 um2 against
+12,400). Setup, hold, slew, static drop, DRC, LVS, the grid's top layer and
+every other check passed, and every own script of `make signoff` passed.
+The area miss stands in `signoff/pending` with the 1.2 GHz grade's three
+open items, and a sign-off run with that row in place was not made. Release
+1.2's 1.1 GHz grade (run 16) remains the last signed-off layout.
 
 Closed: the full-size RTL, its reference model and the self-checking testbench
 (12 runs, every record and counter checked against the model), coverage and
@@ -117,33 +128,17 @@ views, with scan (8 chains and a lockup latch, put in clock-tree order once
 the trees stand), both clock trees, repair with the kit's delay cells for
 hold, an ECO stage on the routed database (hold buffers routed incrementally
 after a search at SS and FF, then threshold swaps for setup), fill, and the
-hand-off folder.
+hand-off folder. Release 1.3 is a full new run, so it leaves no ECO script
+or patch of its own behind.
 
-Known weaknesses, listed in the run 12 record: the re-ordered chains have 6 %
-more flop-to-flop distance and 35 links longer than 60 um; the ECO's check
-for wire ends that stop the incremental route reads only each pin's
-preferred access point; the ECO reads its SDC before its SPEF, so the
-port budgets that the SDC places at the clock mean sit on clock wires
-without their extracted load, and on the 1.2 GHz grade it read tile port
-paths 17 ps kinder than sign-off (run 16). Release 1.1's own build stopped twice and was taken
-on after each fix, and run 14 then rebuilt it in one uninterrupted `make
-signoff THREADS=8` from a fresh clone (12,466 s, SIGNOFF PASS, every own
-script passing), with every database equal to run 12's. Run 10 classified
-release 1.0's other hold buffers. Those behind the late SRAM clocks (1,076
-in release 1.0) are removed by the SRAM clock feed of the 1.2 GHz grade
-(run 13), and those behind the input ports come from the port budgets.
-
-Run 16 built both grades of release 1.2 from its flow. The 1.1 GHz grade
-rebuilt from `a0dc4a9`, whose flow files equal those of `7b8941c`, to
-SIGNOFF PASS with every figure equal to run 12's and every own script
-passing, and `signoff run --release` passed. The 1.2 GHz grade is routed
-with no router violation, but its sign-off failed on setup (-12.0 ps on ten
-tile port paths), on slew (one net) and, until `e19c9ad`, on the workload's
-period for power; its starting utilization stays 0.08 points over the
-window. Its setup and slew misses stand in `signoff/pending` with their
-reasons, and its full sign-off run with them gave SIGNOFF OPEN (27 passed;
-open: slack, electrical). The 1.1 GHz grade's `--release` run gave SIGNOFF
-PASS again with those rows in place, since they name only the grade.
+Known weaknesses, listed in the run records: the re-ordered chains have
+6 % more flop-to-flop distance and 35 links longer than 60 um (run 12); the
+ECO's check for wire ends that stop the incremental route reads only each
+pin's preferred access point; the bench's limit of twelve runs left out the
+second seeds of `framing` and `core_reset` when the two new cases came in;
+and the `status_queued` case states its value with a job waiting behind a
+running one itself, since the model has no timing (run 17). Run 10
+classified release 1.0's other hold buffers.
 
 ## Releases
 
@@ -152,25 +147,26 @@ PASS again with those rows in place, since they name only the grade.
 | 1.0 | `4ecf532` | 08 | signed off; rebuilt from a clean clone of `f281726` in run 10 with SIGNOFF PASS |
 | 1.1 | `aff7bed` | 12, 14 | signed off; `signoff run --release` at `a7b59fb`: SIGNOFF PASS, 29 passed, record 21 of 21; rebuilt in one build from `1265264` in run 14 with SIGNOFF PASS and equal databases |
 | 1.2 | `7b8941c` (both grades' flow) | 16 | 1.1 GHz grade signed off (SIGNOFF PASS, `--release` PASS); 1.2 GHz grade built but not signed off (setup, slew, starting utilization) |
+| 1.3 | `5364432` | 17 | 1.1 GHz grade built, all checks passed but the cell-area goal (12,449.0 against 12,400 um2), so not signed off; 1.2 GHz grade not built |
 
-Release 1.1 keeps release 1.0's RTL, netlist (92,980 cells) and outline. Its
-scan chains are in clock-tree order, its hold repair uses delay cells, and
-its hold buffers fell from 5,922 to 914. Up to `1265264` the commits after
-`aff7bed` change only records, documents, comments, the 1.2 GHz grade's
-locked limits and `SRAM_CLOCK_SOURCE`, whose default builds release 1.1's
-tree. Later commits change shared flow files for the 1.2 GHz grade.
+Release 1.3 changes the RTL (window framing, STATUS.queued), ends the supply
+grid on M7, times the resets as tester pins in shift mode, and fixes the
+`tile_valid` capture registers beside their pin in both grades. Commit
+`a5e6fc9` adds the slew stage after the ECO, and the other commits after
+`5364432` change only records, documents, the hand-off's abstract check and
+`runs/signoff.csv`.
 
 Each release rebuilds from its commit in a fresh clone: check out the
 commit, make `build` a link to an empty folder outside the checkout, and run
 `make signoff THREADS=8`, and for release 1.2's second grade `make signoff
 GRADE=1200 THREADS=8`, which builds into `build/grade_1200`. Two builds on
 one 48-GB machine may run side by side, since their detailed routes wait
-for each other (`ROUTE_LOCK`). Run 16 took 8,055 s for the 1.1 GHz grade
-and 7,486 s for the 1.2 GHz grade, side by side. Release 1.1 rebuilds from `aff7bed`, or from `1265264` as run 14 did
-(12,466 s), and release 1.0 from `4ecf532`. Run 10 rebuilt release 1.0 from
-`f281726`, whose design files equal `4ecf532`'s, in 10,285 s. That
-commit's GDS and view rules compare file dates, and its ECO retries once on
-`DRT-1231`.
+for each other (`ROUTE_LOCK`). Run 17 was built from `5364432` and taken up at its slew stage from `a5e6fc9` (the run record gives its stops); its stages took about 3 hours on 8 threads, 57 minutes of it in detailed route on 14 threads beside another build. Run 16 took 8,055 s for the 1.1 GHz
+grade and 7,486 s for the 1.2 GHz grade, side by side. Release 1.1 rebuilds
+from `aff7bed`, or from `1265264` as run 14 did (12,466 s), and release 1.0
+from `4ecf532`. Run 10 rebuilt release 1.0 from `f281726`, whose design files
+equal `4ecf532`'s, in 10,285 s. That commit's GDS and view rules compare file
+dates, and its ECO retries once on `DRT-1231`.
 
 ## Tools
 
