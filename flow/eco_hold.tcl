@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl  hold buffers on the routed database
+# eco_hold.tcl  hold buffers and area recovery on the routed database
 # ----------------------------------------------------------------------------
 
 # The find step lists the endpoints with less than ECO_HOLD_MARGIN_PS of hold
-# slack in one mode at one corner. The fix step puts a chain of hold buffers
-# in front of each listed pin, enough to cover its deficit and the margin,
-# and routes the touched nets incrementally. Each corner is timed in a session of its
+# slack in one mode at one corner. The fix step downsizes cells with setup
+# slack to spare (eco_area.tcl), puts a chain of hold buffers in front of
+# each listed pin, enough to cover its deficit and the margin, and routes
+# the touched nets incrementally. Each corner is timed in a session of its
 # own, on the extraction of the routed database.
 source flow/corners.tcl
 
@@ -101,6 +102,25 @@ if {$step eq "find"} {
   }
   close $channel
   puts "eco hold: $::env(ECO_MODE) mode, [llength $ends] endpoints under $margin ps at [string toupper $tag]"
+
+  # Pins of the paths near a hold miss, which the area recovery keeps away from
+  if {[info exists ::env(ECO_GUARD)]} {
+    set paths [find_timing_paths -path_delay min -corner $tag -slack_max $::env(ECO_AREA_GUARD_PS) \
+      -group_path_count 100000 -endpoint_path_count 3]
+    set guarded [dict create]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+          dict set guarded [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+        }
+      }
+    }
+    set channel [open $::env(ECO_GUARD) a]
+    puts $channel [join [dict keys $guarded] "\n"]
+    close $channel
+    puts "eco hold: [llength $paths] paths under $::env(ECO_AREA_GUARD_PS) ps, [dict size $guarded] pins guarded"
+  }
   exit
 }
 
@@ -124,8 +144,11 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 
 load_corners $::env(IN_ODB) func slow $::env(SPEF)
-if {[dict size $deficits] == 0} {
-  puts "eco hold: no endpoint under $margin ps, database unchanged"
+source flow/eco_area.tcl
+set block [ord::get_db_block]
+set area_max $::env(ECO_AREA_MAX_UM2)
+if {[dict size $deficits] == 0 && ($area_max eq "" || [logic_area $block] <= $area_max)} {
+  puts "eco hold: no endpoint under $margin ps and no area to recover, database unchanged"
   write_db $::env(OUT_ODB)
   exit
 }
@@ -137,13 +160,22 @@ set_routing_layers -signal $signal_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$
 global_route
 global_route -start_incremental
 
+# Area first, so that the hold chains see the final sizes
+set touched {}
+foreach inst [recover_area $block $::env(ECO_GUARD)] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+
 # A buffer chain goes in front of the pin only, so the other loads of its net
 # keep their timing. Setup at SS must keep ECO_HOLD_SETUP_GUARD_PS beyond
 # the delay that the chain adds.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inserted 0
-set touched {}
 dict for {pin deficit} $deficits {
   set count [expr {int(ceil($deficit / $::env(ECO_HOLD_BUFFER_PS)))}]
   set setup [expr {[get_property [get_pins $pin] slack_max]}]

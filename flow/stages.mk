@@ -164,27 +164,41 @@ export ECO_HOLD_MARGIN_PS      ?= 6
 export ECO_HOLD_BUFFER         ?= BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PS      ?= 12
 export ECO_HOLD_SETUP_GUARD_PS ?= 20
+
+# Area recovery in the same incremental route: cells with at least
+# ECO_AREA_SLACK_PS of setup slack at SS are downsized until the logic cells
+# come down to ECO_AREA_MAX_UM2, 100 um2 under release 1.1's goal of 12,400
+# (run 17 ended at 12,449 um2 without it). Cells beside paths within
+# ECO_AREA_GUARD_PS of a hold miss keep their size. An empty limit
+# downsizes nothing.
+export ECO_AREA_MAX_UM2        ?= 12300
+export ECO_AREA_SLACK_PS       ?= 60
+export ECO_AREA_GUARD_PS       ?= 15
 ECO_SETTINGS = $(PERIOD_SETTINGS) ECO_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER ECO_HOLD_BUFFER_PS \
-  ECO_HOLD_SETUP_GUARD_PS ROUTE_THREADS DROUTE_END_ITER
+  ECO_HOLD_SETUP_GUARD_PS ECO_AREA_MAX_UM2 ECO_AREA_SLACK_PS ECO_AREA_GUARD_PS DONT_USE_CELLS MAX_SLEW_PS \
+  ECO_SLEW_MARGIN_PS ROUTE_THREADS DROUTE_END_ITER
 ECO_PINS = $(STAGE_DIR)/eco_hold_pins.txt
+ECO_GUARD = $(STAGE_DIR)/eco_area_guard.txt
 # The pins found by earlier attempts are kept under the hash of the stage's
 # inputs, so a rerun with the same inputs starts where the last one ended.
 ECO_REROUTE = $(STAGE_DIR)/eco_reroute_$$(cut -c1-12 $(HASH_DIR)/eco.sha | head -1).txt
 
 $(HASH_DIR)/eco.sha: $(STAGE_DIR)/10_route.odb $(LIB_DIR)/slow.list FORCE
-	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/corners.tcl,$(ECO_SETTINGS))
+	$(call stage_hash,$< $(LIB_DIR)/slow.list $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl \
+	  flow/eco_area.tcl flow/corners.tcl,$(ECO_SETTINGS))
 
 $(STAGE_DIR)/11_eco.odb: $(HASH_DIR)/eco.sha
 	IN_ODB=$(STAGE_DIR)/10_route.odb SPEF=$(STAGE_DIR)/10_route.spef \
 	  $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/11_extract.log
-	rm -f $(ECO_PINS) && touch $(ECO_PINS) $(ECO_REROUTE)
+	rm -f $(ECO_PINS) $(ECO_GUARD) && touch $(ECO_PINS) $(ECO_GUARD) $(ECO_REROUTE)
 	for mode in func shift; do for corner in slow fast; do \
-	  ECO_STEP=find ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PINS=$(ECO_PINS) IN_ODB=$(STAGE_DIR)/10_route.odb \
+	  ECO_STEP=find ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PINS=$(ECO_PINS) ECO_GUARD=$(ECO_GUARD) \
+	    IN_ODB=$(STAGE_DIR)/10_route.odb \
 	    SPEF=$(STAGE_DIR)/10_route.spef $(OPENROAD) flow/eco_hold.tcl 2>&1 \
 	    | tee $(LOG_DIR)/11_hold_find_$${mode}_$$corner.log || exit 1; \
 	done; done
 	for attempt in 1 2 3 4; do \
-	  ECO_STEP=fix ECO_PINS=$(ECO_PINS) ECO_REROUTE=$(ECO_REROUTE) IN_ODB=$(STAGE_DIR)/10_route.odb \
+	  ECO_STEP=fix ECO_PINS=$(ECO_PINS) ECO_GUARD=$(ECO_GUARD) ECO_REROUTE=$(ECO_REROUTE) IN_ODB=$(STAGE_DIR)/10_route.odb \
 	    OUT_ODB=$(STAGE_DIR)/11_hold.odb SPEF=$(STAGE_DIR)/10_route.spef \
 	    flock $(ROUTE_LOCK) $(TIMED) $(OPENROAD) flow/eco_hold.tcl > $(LOG_DIR)/11_hold.log 2>&1 && break; \
 	  cp $(LOG_DIR)/11_hold.log $(LOG_DIR)/11_hold_$$attempt.log; \
@@ -192,12 +206,8 @@ $(STAGE_DIR)/11_eco.odb: $(HASH_DIR)/eco.sha
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOG_DIR)/11_hold.log \
 	    | sort -u >> $(ECO_REROUTE); \
 	done
-	if [ -s $(ECO_PINS) ]; then \
-	  IN_ODB=$(STAGE_DIR)/11_hold.odb SPEF=$(STAGE_DIR)/11_hold.spef \
-	    $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/11_extract_hold.log; \
-	else \
-	  cp $(STAGE_DIR)/10_route.spef $(STAGE_DIR)/11_hold.spef; \
-	fi
+	IN_ODB=$(STAGE_DIR)/11_hold.odb SPEF=$(STAGE_DIR)/11_hold.spef \
+	  $(TIMED) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/11_extract_hold.log
 	ECO_MODE=func IN_ODB=$(STAGE_DIR)/11_hold.odb OUT_ODB=$@ SPEF=$(STAGE_DIR)/11_hold.spef \
 	  $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
 	rm -f $(STAGE_DIR)/eco_hold_after.txt
