@@ -63,24 +63,24 @@ skew between the rising edges of ``clk`` and ``cfg_clk`` at the block's pins
 must stay within 15 ps at every corner. The block's SDC adds these 15 ps to
 the uncertainty of every path between the domains. The ``cfg_clk`` tree inside
 the block is matched to the insertion delay of the ``clk`` tree on placement
-estimates. On the extracted wires of run 17 the ``cfg_clk`` mean arrives
-55.1 ps after the ``clk`` mean at SS, 26.9 ps after it at TT and 9.2 ps after
+estimates. On the extracted wires of run 18 the ``cfg_clk`` mean arrives
+55.9 ps after the ``clk`` mean at SS, 27.5 ps after it at TT and 9.6 ps after
 it at FF (table below). The block's own paths between the domains are timed
 with that offset and met, and the Liberty views carry each clock pin's own
 latency, so the SoC balances only its two pins.
 
-Run 17's trees give the mean clock arrivals below at the registers, from
+Run 18's trees give the mean clock arrivals below at the registers, from
 sign-off's extracted timing of the routed design. The largest clock skew
-between registers is 74.7 ps. No port register lies more than 22.5 ps from
+between registers is 75.1 ps. No port register lies more than 21.6 ps from
 the ``clk`` mean or 4.9 ps from the ``cfg_clk`` mean in func mode, against
 bars of 45.45 ps and 90.9 ps.
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
 ======  =========================  =============================
-SS      324.3                      379.4
-TT      240.3                      267.2
-FF      194.6                      203.8
+SS      323.9                      379.8
+TT      240.1                      267.6
+FF      194.4                      204.0
 ======  =========================  =============================
 
 In scan shift the SoC bypasses its divider, and both pins carry the 200-MHz
@@ -161,8 +161,8 @@ own over each SRAM.
 
 Static drop inside the block is measured from its M7 pins, each fed along
 its whole length, and is held to 3 % of the supply per rail with each SRAM
-counted as 4 mW at 1.1 GHz. In run 17 it was 0.80 % on VDD and 0.78 %
-on VSS, worst at the SRAM ``u_ref_last.g_bank[2]``, at 98.2 mW of total
+counted as 4 mW at 1.1 GHz. In run 18 it was 0.80 % on VDD and 0.78 %
+on VSS, worst at the SRAM ``u_ref_last.g_bank[2]``, at 98.1 mW of total
 power at the workload. Drops in the levels
 add, so the SoC's grid, from its bumps through M9 and M8 and the vias onto
 the block's pins, may use what remains of the 3 %, that is 2.20 % of the supply on
@@ -199,15 +199,13 @@ project's flow settings. ``--help`` prints both forms.
 9. Sign-off state
 =================
 
-Release 1.3 is the 1.1 GHz grade of run 17, and it is not signed off. Its
+Release 1.3 is the 1.1 GHz grade of run 18, and it is signed off. Its
 sign-off run passed setup, hold, slew, capacitance and port buffers at SS,
 TT and FF in both modes on the extracted wires, the clock checks, the grid
 and its top layer, static drop, DRC, LVS, gate-level simulation,
-equivalence, crossings and the rest, and every own script of the project
-passed, but it failed release 1.1's cell-area goal (12,449.0 against 12,400
-um\ :sup:`2`), which stands as a pending item. Release 1.2's 1.1 GHz grade
-remains the last signed-off layout, with M9 supply pins. The SS and FF Liberty models rest on the
-SRAM's typical-only view and are estimates.
+equivalence, crossings, release 1.1's goals for cell area and power, and
+the rest, and every own script of the project passed. The SS and FF
+Liberty models rest on the SRAM's typical-only view and are estimates.
 
 Release 1.3 keeps the ports, pins, outline and test interface of release
 1.1. Its RTL mends window framing after a cut-short last-of-window job and
@@ -230,21 +228,21 @@ GRADE=1200`` fails if it does not. What differs for the SoC is the
 following.
 
 ==============================  ======================  ======================
-Item                            1.1 GHz grade, run 17   1.2 GHz grade, run 16
+Item                            1.1 GHz grade, run 18   1.2 GHz grade, run 16
 ==============================  ======================  ======================
 ``clk`` period                  909 ps                  833 ps
 ``cfg_clk`` period              1,818 ps                1,666 ps
 Window between the domains      909 ps                  833 ps
 Port registers from the mean    45.45 ps                41.65 ps
 Scan pins, func, outside        182 ps                  167 ps
-``clk`` mean at SS, TT, FF      324.3, 240.3, 194.6 ps  320.4, 237.8, 192.8 ps
-``cfg_clk`` mean at SS, TT, FF  379.4, 267.2, 203.8 ps  353.6, 250.2, 191.6 ps
-Largest register clock skew     74.7 ps                 73.4 ps
-Power at the workload           98.2 mW                 107.3 mW
+``clk`` mean at SS, TT, FF      323.9, 240.1, 194.4 ps  320.4, 237.8, 192.8 ps
+``cfg_clk`` mean at SS, TT, FF  379.8, 267.6, 204.0 ps  353.6, 250.2, 191.6 ps
+Largest register clock skew     75.1 ps                 73.4 ps
+Power at the workload           98.1 mW                 107.3 mW
 Supply pins                     M7 straps               M9 straps
 Static drop, VDD and VSS        0.80 %, 0.78 %          2.28 %, 1.35 %
 SoC's share of the 3 %          2.20 %, 2.22 %          0.72 %, 1.65 %
-Sign-off state                  not signed off (area)   not signed off
+Sign-off state                  signed off              not signed off
 ==============================  ======================  ======================
 
 The outside delays of the port budgets are the same in both grades, since
