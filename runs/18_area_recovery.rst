@@ -1,6 +1,6 @@
-===========================================================
+=============================================================
 Run 18: release 1.3 with area recovery in the ECO, signed off
-===========================================================
+=============================================================
 
 1. Purpose
 ==========
