@@ -285,7 +285,7 @@ test or run that covers it (bench runs are named by their plusargs).
      - The grid ends on M7, whose straps are the supply pins. Each bank's
        M6 rows run across the core to join the wall columns. The abstract
        leaves M8 and M9 free and the supply straps open on M7.
-     - ``routing`` (top supply layer), ``grid`` and ``ir`` checks of runs 17 and 18,
+     - ``routing`` (top supply layer), ``grid`` and ``ir`` checks of runs 17 to 19,
        and the abstract check of ``make handoff``
    * - H4
      - In shift mode the resets reach the reset logic of every register as
@@ -296,4 +296,4 @@ test or run that covers it (bench runs are named by their plusargs).
      - Both reset ports have the tester pins' budgets in shift mode, for
        setup and hold against the clock mean, and hold is repaired there.
        The functional mode keeps its exceptions.
-     - ``slack`` and ``exceptions`` checks of runs 17 and 18 in shift mode
+     - ``slack`` and ``exceptions`` checks of runs 17 to 19 in shift mode

@@ -63,13 +63,13 @@ skew between the rising edges of ``clk`` and ``cfg_clk`` at the block's pins
 must stay within 15 ps at every corner. The block's SDC adds these 15 ps to
 the uncertainty of every path between the domains. The ``cfg_clk`` tree inside
 the block is matched to the insertion delay of the ``clk`` tree on placement
-estimates. On the extracted wires of run 18 the ``cfg_clk`` mean arrives
+estimates. On the extracted wires of run 19 the ``cfg_clk`` mean arrives
 55.9 ps after the ``clk`` mean at SS, 27.5 ps after it at TT and 9.6 ps after
 it at FF (table below). The block's own paths between the domains are timed
 with that offset and met, and the Liberty views carry each clock pin's own
 latency, so the SoC balances only its two pins.
 
-Run 18's trees give the mean clock arrivals below at the registers, from
+Run 19's trees give the mean clock arrivals below at the registers, from
 sign-off's extracted timing of the routed design. The largest clock skew
 between registers is 75.1 ps. No port register lies more than 21.6 ps from
 the ``clk`` mean or 4.9 ps from the ``cfg_clk`` mean in func mode, against
@@ -161,7 +161,7 @@ own over each SRAM.
 
 Static drop inside the block is measured from its M7 pins, each fed along
 its whole length, and is held to 3 % of the supply per rail with each SRAM
-counted as 4 mW at 1.1 GHz. In run 18 it was 0.80 % on VDD and 0.78 %
+counted as 4 mW at 1.1 GHz. In run 19 it was 0.80 % on VDD and 0.78 %
 on VSS, worst at the SRAM ``u_ref_last.g_bank[2]``, at 98.1 mW of total
 power at the workload. Drops in the levels
 add, so the SoC's grid, from its bumps through M9 and M8 and the vias onto
@@ -199,7 +199,8 @@ project's flow settings. ``--help`` prints both forms.
 9. Sign-off state
 =================
 
-Release 1.3 is the 1.1 GHz grade of run 18, and it is signed off. Its
+Release 1.3 is the 1.1 GHz grade of run 19, one build of the release
+commit, and it is signed off. Its
 sign-off run passed setup, hold, slew, capacitance and port buffers at SS,
 TT and FF in both modes on the extracted wires, the clock checks, the grid
 and its top layer, static drop, DRC, LVS, gate-level simulation,
@@ -228,7 +229,7 @@ GRADE=1200`` fails if it does not. What differs for the SoC is the
 following.
 
 ==============================  ======================  ======================
-Item                            1.1 GHz grade, run 18   1.2 GHz grade, run 16
+Item                            1.1 GHz grade, run 19   1.2 GHz grade, run 16
 ==============================  ======================  ======================
 ``clk`` period                  909 ps                  833 ps
 ``cfg_clk`` period              1,818 ps                1,666 ps

@@ -547,7 +547,7 @@ columns, the strip west of the wall and the logic east of it. Signals are
 routed on M1 to M7.
 
 The static drop is measured from the M7 pins, each fed along its length. On
-run 18's layout, at 98.1 mW, it is 0.80 % on VDD and 0.78 % on VSS. The integration notes give the SoC's share of the 3 %.
+run 19's layout, at 98.1 mW, it is 0.80 % on VDD and 0.78 % on VSS. The integration notes give the SoC's share of the 3 %.
 
 The power figures are listed below. They are estimates, and the SRAM figure
 rests on the requirement, not on a characterized view.

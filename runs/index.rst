@@ -31,6 +31,7 @@ Run  What                              Stage         WNS (ps)  TNS (ns)  Hold (p
 16   Release 1.2, 1.2 GHz grade        sign-off      -12.0     -0.06     +8.5 FF    0         0    25,196
 17   Release 1.3, grid on M7           sign-off      +7.4      0         +7.2 FF    0         0    25,089
 18   Release 1.3, area recovery        sign-off      +6.6      0         +6.5 FF    0         0    24,941
+19   Release 1.3 in one build          sign-off      +6.6      0         +6.5 FF    0         0    24,941
 ===  ================================  ============  ========  ========  =========  ========  ===  ============
 
 Run 01's area is the synthesized cell area, without SRAMs. Run 11's row is
@@ -45,4 +46,6 @@ databases as run 12. Runs 15 and 16 time the 1.2 GHz grade at 833 ps.
 Run 16 is release 1.2, both grades built from its flow; its 1.1 GHz row
 equals run 12's. Run 17 is release 1.3, whose sign-off failed only on the
 cell-area goal. Run 18 took run 17's build up at the ECO, with cells
-downsized for area, and signed release 1.3 off.
+downsized for area. Run 19 built release 1.3's commit in one make from an
+empty build folder, with the same figures as run 18, and is the signed-off
+build of release 1.3.

@@ -14,12 +14,12 @@ grid that ends on M7 under the SoC's M8 and M9, reset budgets in shift
 mode, and cells downsized off the critical paths in the ECO. The 1.2 GHz
 grade has not been built from it.
 
-![Routed layout of run 18: the bank wall at the west edge with the tile strip
+![Routed layout of run 19: the bank wall at the west edge with the tile strip
 beside it, the four lane columns of slice-placed registers around the monitor
 keep-out, the source bank, the control and model logic to the east, and the
 M7 supply pins in brown](doc/layout.png)
 
-The picture is made by `make image-final` from the final database of run 18
+The picture is made by `make image-final` from the final database of run 19
 (release 1.3) and scaled to 800 pixels wide.
 
 ## Targets
@@ -27,34 +27,33 @@ The picture is made by `make image-final` from the final database of run 18
 ### 1.1 GHz grade
 
 The table gives each target of the specification against the figure of run
-18, the release 1.3 build, unless another run is named. Run 17 built the
-layout by `make signoff THREADS=8` in a clean clone with an empty build
-folder and missed release 1.1's cell-area goal (`runs/17_release_1_3.rst`).
-Run 18 took that build up at the ECO, which now also downsizes cells for
-area, and gave SIGNOFF PASS (`runs/18_area_recovery.rst`). The figures come
-from its sign-off run unless the row says otherwise. Slack, power and static drop rest on the SRAM's
-typical-only view, derated by 10 % at SS and FF, and are estimates.
+19, the build of release 1.3's commit `290e1c9` by one `make signoff
+THREADS=8` in a fresh clone with an empty build folder
+(`runs/19_release_1_3_build.rst`), unless another run is named. The figures
+come from its sign-off run unless the row says otherwise. Slack, power and
+static drop rest on the SRAM's typical-only view, derated by 10 % at SS and
+FF, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | -41.8 ps before the freeze; run 17 placed at -52.1 ps, which the repairs closed (setup row) | runs/03, runs/17 |
-| Setup, signed off, every mode | 0 ps or better at SS and FF | estimate: +6.6 ps at SS, +149.5 ps at FF in func, +1,555 ps in shift (slack 36 of 36 items) | runs/18 |
-| Hold, signed off, every mode | 0 ps or better at SS and FF | estimate: +8.9 ps at SS, +6.5 ps at FF, in func and shift with the reset ports timed | runs/18 |
-| Cells | about 50,000 (size check: 150,000 in the netlist) | 93,324 synthesized, 97,387 placed in the final database | runs/17, runs/18 |
+| Core clock, placed, SS, 5 % OCV | 909 ps, WNS no worse than -45 ps before RTL freeze | -41.8 ps before the freeze; run 19 placed at -52.1 ps, which the repairs closed (setup row) | runs/03, runs/19 |
+| Setup, signed off, every mode | 0 ps or better at SS and FF | estimate: +6.6 ps at SS, +149.5 ps at FF in func, +1,555 ps in shift (slack 36 of 36 items) | runs/19 |
+| Hold, signed off, every mode | 0 ps or better at SS and FF | estimate: +8.9 ps at SS, +6.5 ps at FF, in func and shift with the reset ports timed | runs/19 |
+| Cells | about 50,000 (size check: 150,000 in the netlist) | 93,324 synthesized, 97,387 placed in the final database | runs/19 |
 | Lanes | 2 to 8, planned at 4 (the plan allows 4 or 8, because 2 lanes take about 44,800 cycles for the superblock and miss 4K30) | 4 | runs/01 |
-| 16x16 sub-pixel, cycles x lanes | at most 384 | 368 (92 x 4) | runs/18 (bench `test=workload`) |
-| 16x16 full pixel, cycles x lanes | at most 256 | 256 (64 x 4) | runs/18 (bench `test=workload`) |
-| All-8x8 superblock with its load | at most 35,948 cycles | 23,599 | runs/18 (bench `test=workload`) |
-| Starting utilization | 54 % (53.5 to 54.5 %) | 54.37 % at the first placement, 55.2 % routed | runs/17, runs/18 |
-| Outline | 1.6:1 rectangle, at most 47,230 um2 | 272.592 x 170.370 um, 46,441 um2 | runs/18 |
-| Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/18 |
-| Registers at a port, from the clock's mean | within 5 % of the period or 30 ps | 21.6 ps at most for `clk` (bar 45.45 ps) and 4.9 ps for `cfg_clk` in func at SS (clocks 16 of 16 items) | runs/18 |
-| Line and branch coverage | at least 90 % | 99.7 % of lines, 99.0 % of branches | runs/18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/18 |
-| Static IR drop per rail | at most 3 % | estimate: 0.80 % VDD, 0.78 % VSS at 98.1 mW, from the M7 pins | runs/18 |
-| Block's supply grid | ends on M7, with M8 and M9 left to the SoC's grid | no supply or signal wire above M7 (routing 6 of 6 items); abstract check with M8 and M9 free | runs/18 |
-| SLVT share | at most 35 % of cells | 4.1 % | runs/18 |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 (3 of 3 items), LVS 7 of 7 items, detailed route 0 violations | runs/18 |
+| 16x16 sub-pixel, cycles x lanes | at most 384 | 368 (92 x 4) | runs/19 (bench `test=workload`) |
+| 16x16 full pixel, cycles x lanes | at most 256 | 256 (64 x 4) | runs/19 (bench `test=workload`) |
+| All-8x8 superblock with its load | at most 35,948 cycles | 23,599 | runs/19 (bench `test=workload`) |
+| Starting utilization | 54 % (53.5 to 54.5 %) | 54.37 % at the first placement, 55.2 % routed | runs/19 |
+| Outline | 1.6:1 rectangle, at most 47,230 um2 | 272.592 x 170.370 um, 46,441 um2 | runs/19 |
+| Lane registers off their slice | 0 after routing | 0 of 1,432 | runs/19 |
+| Registers at a port, from the clock's mean | within 5 % of the period or 30 ps | 21.6 ps at most for `clk` (bar 45.45 ps) and 4.9 ps for `cfg_clk` in func at SS (clocks 16 of 16 items) | runs/19 |
+| Line and branch coverage | at least 90 % | 99.7 % of lines, 99.0 % of branches | runs/19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/19 |
+| Static IR drop per rail | at most 3 % | estimate: 0.80 % VDD, 0.78 % VSS at 98.1 mW, from the M7 pins | runs/19 |
+| Block's supply grid | ends on M7, with M8 and M9 left to the SoC's grid | no supply or signal wire above M7 (routing 6 of 6 items); abstract check with M8 and M9 free | runs/19 |
+| SLVT share | at most 35 % of cells | 4.1 % | runs/19 |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 (3 of 3 items), LVS 7 of 7 items, detailed route 0 violations | runs/19 |
 
 Release 1.1 had targets of its own, for area and power recovered from
 release 1.0. Cell area and power stand as goals in
@@ -114,15 +113,12 @@ for release 1.3 in commits `0d80198` (window framing) and `80f9142`
 (STATUS.queued), each with a bench case that fails on the earlier RTL. Later
 RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.3's 1.1 GHz grade is signed off. Run 17's sign-off failed only
-on release 1.1's cell-area goal (12,449.0 um2 against 12,400). Run 18 took
-the same build up at the ECO, whose fix step now downsizes cells with at
-least 60 ps of setup slack before it adds hold buffers, and `make signoff
-THREADS=8` gave SIGNOFF PASS with 29 checks passed at 12,300.8 um2, with
-every own script passing. `signoff run --release` on the same build
-folder gave SIGNOFF PASS with record 21 of 21, and a `--record` run renewed
-`runs/signoff.csv`. `signoff/pending` holds only the 1.2 GHz grade's three
-open items.
+Release 1.3's 1.1 GHz grade is signed off on run 19, one build of its
+commit `290e1c9` from a fresh clone with an empty build folder: `make
+signoff THREADS=8` gave SIGNOFF PASS with 29 checks passed and every own
+script passing, and `signoff run --release` on that build folder gave
+SIGNOFF PASS with record 21 of 21. `runs/signoff.csv` holds that build's
+figures. `signoff/pending` holds only the 1.2 GHz grade's three open items.
 
 Closed: the full-size RTL, its reference model and the self-checking testbench
 (12 runs, every record and counter checked against the model), coverage and
@@ -132,8 +128,8 @@ the trees stand), both clock trees, repair with the kit's delay cells for
 hold, an ECO stage on the routed database (cells with setup slack to spare
 downsized for area and hold buffers added after a search at SS and FF, both
 routed incrementally, then threshold swaps for setup and for slew), fill,
-and the hand-off folder. Release 1.3 is a full new run, so it leaves no ECO script
-or patch of its own behind.
+and the hand-off folder. Every change to a routed database is a stage of
+`make signoff`, so no release needs an ECO script or metal patch of its own.
 
 Known weaknesses, listed in the run records: the re-ordered chains have
 6 % more flop-to-flop distance and 35 links longer than 60 um (run 12); the
@@ -144,8 +140,8 @@ the `status_queued` case states its value with a job waiting behind a
 running one itself, since the model has no timing (run 17); and the area
 recovery holds 60 ps of setup slack on each resized cell only on the
 extraction before the ECO's route, after which only sign-off's timing was
-read (run 18). Run 10
-classified release 1.0's other hold buffers.
+read (runs 18 and 19). Run 10 classified release 1.0's other hold
+buffers.
 
 ## Releases
 
@@ -154,27 +150,26 @@ classified release 1.0's other hold buffers.
 | 1.0 | `4ecf532` | 08 | signed off; rebuilt from a clean clone of `f281726` in run 10 with SIGNOFF PASS |
 | 1.1 | `aff7bed` | 12, 14 | signed off; `signoff run --release` at `a7b59fb`: SIGNOFF PASS, 29 passed, record 21 of 21; rebuilt in one build from `1265264` in run 14 with SIGNOFF PASS and equal databases |
 | 1.2 | `7b8941c` (both grades' flow) | 16 | 1.1 GHz grade signed off (SIGNOFF PASS, `--release` PASS); 1.2 GHz grade built but not signed off (setup, slew, starting utilization) |
-| 1.3 | `290e1c9` | 17, 18 | 1.1 GHz grade signed off (SIGNOFF PASS in run 18, `--release` PASS); 1.2 GHz grade not built |
+| 1.3 | `290e1c9` | 19 | 1.1 GHz grade signed off: one build of the commit from a fresh clone, SIGNOFF PASS, `--release` PASS; 1.2 GHz grade not built |
 
 Release 1.3 changes the RTL (window framing, STATUS.queued), ends the supply
-grid on M7, times the resets as tester pins in shift mode, and fixes the
-`tile_valid` capture registers beside their pin in both grades. Commit
-`a5e6fc9` adds the slew stage after the ECO, and commit `290e1c9` the area
-recovery in the ECO's fix step. The other commits after `5364432` change
-only records, documents, the hand-off's abstract check and
-`runs/signoff.csv`.
+grid on M7, times the resets as tester pins in shift mode, fixes the
+`tile_valid` capture registers beside their pin in both grades, adds the
+slew stage after the ECO and downsizes cells for area in the ECO's fix
+step. The commits after `290e1c9` change only records and documents.
 
 Each release rebuilds from its commit in a fresh clone: check out the
 commit, make `build` a link to an empty folder outside the checkout, and run
 `make signoff THREADS=8`, and for release 1.2's second grade `make signoff
 GRADE=1200 THREADS=8`, which builds into `build/grade_1200`. Two builds on
 one 48-GB machine may run side by side, since their detailed routes wait
-for each other (`ROUTE_LOCK`). Run 17 was built from `5364432` and taken up at its slew stage from `a5e6fc9` (the run record gives its stops); its stages took about 3 hours on 8 threads, 57 minutes of it in detailed route on 14 threads beside another build. Run 18 took that build up at the ECO from `290e1c9`, and its make took 1 hour 43 minutes, 42 of them in the ECO's fix step. Run 16 took 8,055 s for the 1.1 GHz
-grade and 7,486 s for the 1.2 GHz grade, side by side. Release 1.1 rebuilds
-from `aff7bed`, or from `1265264` as run 14 did (12,466 s), and release 1.0
-from `4ecf532`. Run 10 rebuilt release 1.0 from `f281726`, whose design files
-equal `4ecf532`'s, in 10,285 s. That commit's GDS and view rules compare file
-dates, and its ECO retries once on `DRT-1231`.
+for each other (`ROUTE_LOCK`). Run 19 built release 1.3 so in 6,467 s,
+alone on the machine. Run 16 took 8,055 s for release 1.2's 1.1 GHz grade and
+7,486 s for its 1.2 GHz grade, side by side, and run 14 12,466 s for release
+1.1 from `1265264`. Release 1.0 rebuilds from `4ecf532`; run 10 rebuilt it
+from `f281726`, whose design files equal `4ecf532`'s, in 10,285 s. That
+commit's GDS and view rules compare file dates, and its ECO retries once on
+`DRT-1231`.
 
 ## Tools
 
@@ -196,13 +191,12 @@ floorplan, slice and design checks, the scan stitch with its chain trace, and
 1.2 GHz grade's constraints (section Speed grades). `.ci/run` starts these
 parts together (`make -j 5`) with the 8 threads of the production build, so
 the flow sets the time and CI's placed database is the production one. From
-a fresh clone with an empty HOME, on commit `bc1b40e`, CI passed in 1,218 s
-(20.3 minutes) while a sign-off run and a trial ran beside it, and on commit
-`1d8e306` in 1,186 s.
-Synthesis takes about 3 minutes, the power grid 2, placement 13 and the
-checks after it about 3, while the function checks run beside synthesis. A trial that placed without the timing-driven passes took
-635 s, but placement's repair then added enough buffers to take starting
-utilization to 54.82 %, outside the floorplan check's window, so CI keeps the
+a fresh clone with an empty HOME, CI passed on commit `e6900bf` in 1,338 s
+(22.3 minutes). Synthesis takes about 3 minutes, the power grid 2,
+placement 13 and the checks after it about 3, while the function checks run
+beside synthesis. Placement without its timing-driven passes would be about
+10 minutes faster, but its repair then takes starting utilization outside
+the floorplan check's window (54.82 % in a trial), so CI keeps the
 production placement.
 
 ### Speed grades
@@ -234,12 +228,13 @@ fails if any of them fails, and `SIGNOFF_FLAGS=--record` renews
 (`8_order`), before any hold repair. The stages after routing are the ECO
 (`make eco`: downsizing for area and hold buffers, routed incrementally,
 then threshold swaps for setup and for slew), fill, the GDS and the views. Every stage, the GDS and the views
-included, is redone only when the content of its inputs changes. In run 12 the
-stages took about 3 hours 20 minutes on 8 threads, not counting its two stops:
-synthesis and placement 18 minutes, the trees and their repairs 29, global
-route with its repair 14, detailed route at 14 threads 48 (35 GB), the ECO 47,
-most of it in the incremental detailed route, and the GDS, views, `signoff
-run` and the project's own checks 45. `make handoff RUN=name` gathers the
+included, is redone only when the content of its inputs changes. In run 19,
+from a fresh clone with an empty build folder and alone on the machine, the
+make took 1 hour 48 minutes on 8 threads: synthesis and placement 10
+minutes, the trees and their repairs 13, global route with its repair 7,
+detailed route at 14 threads 23 (34 GB), the ECO 22, 20 of them in its fix
+step (36 GB), fill, the GDS and the views 5, and `signoff run` with the
+project's own checks 28. `make handoff RUN=name` gathers the
 views, the slice script with its positions and settings, and the reference
 model in `build/handoff` with a list of the files, and `make analyses` reports
 the accumulator loops, the lane slices around the keep-out and the SLVT share
