@@ -191,13 +191,13 @@ floorplan, slice and design checks, the scan stitch with its chain trace, and
 1.2 GHz grade's constraints (section Speed grades). `.ci/run` starts these
 parts together (`make -j 5`) with the 8 threads of the production build, so
 the flow sets the time and CI's placed database is the production one. From
-a fresh clone with an empty HOME, CI passed on commit `e6900bf` in 1,338 s
-(22.3 minutes). Synthesis takes about 3 minutes, the power grid 2,
-placement 13 and the checks after it about 3, while the function checks run
-beside synthesis. Placement without its timing-driven passes would be about
-10 minutes faster, but its repair then takes starting utilization outside
-the floorplan check's window (54.82 % in a trial), so CI keeps the
-production placement.
+a fresh clone with an empty HOME, CI passed on commit `e13f6d7` in 692 s
+(11.5 minutes), alone on the machine: synthesis took 68 s, the power grid
+59 s and placement 459 s, while the function checks ran beside synthesis.
+A CI trial that placed without the timing-driven passes took 635 s in
+all, against 1,234 s with them at the time, but placement's repair took
+starting utilization to 54.82 %, outside the floorplan check's window, so
+CI keeps the production placement.
 
 ### Speed grades
 
